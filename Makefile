@@ -43,7 +43,7 @@ GLOBAL_PLACE_INPUTS = $(STAMPS)/floorplan flow/hooks/keep_pins.tcl flow/hooks/sc
   flow/hooks/scan_trace.tcl
 PLACE_INPUTS = $(STAMPS)/global_place flow/hooks/supplies.tcl
 
-.PHONY: synth floorplan global_place place cts route final signoff ci-flow flow-checks place-timing cell-counts floorplan-check ir-estimate early unit function-checks ci
+.PHONY: synth floorplan global_place place cts global_route route final signoff ci-flow flow-checks place-timing cell-counts floorplan-check ir-estimate early unit function-checks ci
 
 synth:
 	@$(STAMP) check $(STAMPS)/synth --database $(RESULTS)/1_synth.odb --settings '$(SETTINGS)' $(SYNTH_INPUTS) || { \
@@ -66,9 +66,30 @@ place: global_place
 	  $(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc && \
 	  $(STAMP) write $(STAMPS)/place; }
 
-cts route final signoff:
-	@echo "make $@: this stage is not built yet; the flow ends at 'make place'" >&2
-	@exit 1
+CTS_INPUTS = $(STAMPS)/place flow/backend.mk flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl flow/hooks/clock_source.tcl
+GLOBAL_ROUTE_INPUTS = $(STAMPS)/cts
+ROUTE_INPUTS = $(STAMPS)/global_route
+FINAL_INPUTS = $(STAMPS)/route flow/hooks/pre_final_report.tcl
+
+cts: place
+	@$(STAMP) check $(STAMPS)/cts --database $(RESULTS)/4_cts.odb --settings '$(SETTINGS)' $(CTS_INPUTS) || { \
+	  $(ORFS) do-4_1_cts do-4_cts && \
+	  $(STAMP) write $(STAMPS)/cts; }
+
+global_route: cts
+	@$(STAMP) check $(STAMPS)/global_route --database $(RESULTS)/5_1_grt.odb --settings '$(SETTINGS)' $(GLOBAL_ROUTE_INPUTS) || { \
+	  $(ORFS) do-5_1_grt && \
+	  $(STAMP) write $(STAMPS)/global_route; }
+
+route: global_route
+	@$(STAMP) check $(STAMPS)/route --database $(RESULTS)/5_route.odb --settings '$(SETTINGS)' $(ROUTE_INPUTS) || { \
+	  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
+	  $(STAMP) write $(STAMPS)/route; }
+
+final: route
+	@$(STAMP) check $(STAMPS)/final --database $(RESULTS)/6_final.gds --settings '$(SETTINGS)' $(FINAL_INPUTS) || { \
+	  $(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds && \
+	  $(STAMP) write $(STAMPS)/final; }
 
 flow-checks: global_place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/flow_checks.tcl RUN_LOG_NAME_STEM=flow_checks \

@@ -57,3 +57,6 @@ export POST_DETAIL_PLACE_TCL = $(SPMM_ROOT)/flow/hooks/supplies.tcl
 # clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SPMM_ROOT)/flow/hooks/post_cts.tcl
+
+# clock tree, routing and finishing
+include $(SPMM_ROOT)/flow/backend.mk
