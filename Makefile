@@ -43,7 +43,7 @@ GLOBAL_PLACE_INPUTS = $(STAMPS)/floorplan flow/hooks/keep_pins.tcl flow/hooks/sc
   flow/hooks/scan_trace.tcl
 PLACE_INPUTS = $(STAMPS)/global_place flow/hooks/supplies.tcl
 
-.PHONY: synth floorplan global_place place cts global_route route final signoff ci-flow flow-checks place-timing cell-counts floorplan-check ir-estimate early unit function-checks ci
+.PHONY: synth floorplan global_place place cts global_route route final signoff signoff-run scan-shift four-state pin-order vt-mix utilization clock-report ci-flow flow-checks place-timing cell-counts floorplan-check ir-estimate early unit function-checks ci
 
 synth:
 	@$(STAMP) check $(STAMPS)/synth --database $(RESULTS)/1_synth.odb --settings '$(SETTINGS)' $(SYNTH_INPUTS) || { \
@@ -123,6 +123,50 @@ ir-estimate: place
 
 early: place
 	signoff run signoff/spmm.toml --early $(RESULTS)/3_place.odb -j $(NUM_CORES) --out build/signoff/spmm.early
+
+# sign-off: the signoff command on the final database, and the project's own
+# scripts for what it does not measure
+SIGNOFF_OUT := build/signoff/spmm
+OWN_CHECKS := scan-shift four-state pin-order vt-mix utilization clock-report
+
+signoff: final
+	@mkdir -p build/own
+	@$(MAKE) --no-print-directory signoff-run > build/own/signoff-run.log 2>&1 & signoff_job=$$!; \
+	passed=0; failed=0; \
+	for step in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$step > build/own/$$step.log 2>&1; then \
+	    passed=$$((passed + 1)); echo "signoff: $$step passed"; \
+	  else \
+	    failed=$$((failed + 1)); echo "signoff: $$step failed"; tail -n 20 build/own/$$step.log; \
+	  fi; \
+	done; \
+	if wait $$signoff_job; then passed=$$((passed + 1)); echo "signoff: signoff-run passed"; \
+	else failed=$$((failed + 1)); echo "signoff: signoff-run failed"; fi; \
+	tail -n 3 build/own/signoff-run.log; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+signoff-run:
+	signoff run signoff/spmm.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)
+
+scan-shift:
+	python3 scripts/scan_shift.py $(RESULTS)/6_final.v --chains $(REPORTS)/scan_chains.txt
+
+four-state:
+	tests/fourstate/run.sh
+
+pin-order:
+	python3 scripts/check_pins.py $(RESULTS)/6_final.odb --pins flow/pins.csv --floorplan $(FLOORPLAN_DIR)/floorplan.json
+
+vt-mix:
+	python3 scripts/check_vt_mix.py $(RESULTS)/6_final.odb
+
+utilization:
+	python3 scripts/check_utilization.py --floorplan $(FLOORPLAN_DIR)/floorplan.json --synth $(RESULTS)/1_synth.odb \
+	  --start $(RESULTS)/2_floorplan.odb --placed $(RESULTS)/3_place.odb --final $(RESULTS)/6_final.odb
+
+clock-report:
+	python3 scripts/clock_report.py $(RESULTS)/6_final.odb --spef $(SIGNOFF_OUT)/parasitics --out $(REPORTS)/clock_report --jobs 4
 
 # bench, cases and unit benches
 include tb/Makefile.inc
