@@ -234,6 +234,15 @@ constraint file. clk enters at the middle of the north edge. The macro clock
 pins hang on the register clock tree rather than on a separate macro tree. Wide
 register groups are clock gated through the clock_gate wrapper.
 
+The macro clock pins are taken off the clock net before the tree is built.
+Afterwards each macro gets a BUFx4f beside its clock pin, fed from the net
+that drives the leaf buffer of the nearest ungated flop, so that the macro is
+clocked with its neighbouring flops (489 ps mean against 444 ps for the
+registers at SS in the first routed run). Clock wires are estimated on M5.
+The flow leaves scan_en and test_mode free so that hold repair covers the
+shift paths, and drops only their setup checks at the core clock, because
+they are constants in func and are timed at 100 MHz in shift.
+
 
 Crossings and resets
 --------------------
