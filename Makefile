@@ -1,5 +1,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
+# extra flags for signoff run, e.g. --record for the run that writes runs/signoff.csv
+SIGNOFF_FLAGS ?=
 FMA_DEPTH ?= 4
 FLOW_VARIANT ?= base
 ORFS_ARGS ?=
@@ -189,7 +191,7 @@ signoff-level:
 	test $$failed -eq 0
 
 signoff-run:
-	signoff run $(CHECK_TOML) -j $(NUM_CORES) --out $(CHECK_OUT)
+	signoff run $(CHECK_TOML) -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(CHECK_OUT)
 
 scan-shift:
 	python3 scripts/scan_shift.py $(CHECK_RESULTS)/6_final.v --chains $(CHECK_REPORTS)/scan_chains.txt \

@@ -17,25 +17,40 @@ it changed:
 Then ``make signoff-level LEVEL=spmm`` (the whole ``signoff run`` and the
 project's own scripts) on the final database.
 
-Two whole sign-off runs were made on this layout. The first, before
+Three whole sign-off runs were made on this layout. The first, before
 hold_swap (``-j 8``), gave SIGNOFF FAIL with only hold open: -2.3 ps at SS
 and -0.08 ps at FF on two endpoints. Clocks, electrical, drc, lvs, gatesim,
 mutants, equiv and rtl passed; clocks and electrical failed only on their
 pending rows, which are now removed. The second, on the final database after
-hold_swap (``signoff run signoff/spmm.toml -j 1 --record``, one check at a
-time because an ECO detailed route shared the machine), had reported 24
-checks when this record was written, every one PASS, slack included. Its
-drc, gatesim, mutants, goals and record checks had not reported yet, so it
-has no overall result here, and runs/signoff.csv is not rewritten by it.
+hold_swap (``-j 1 --record``, one check at a time because an ECO detailed
+route shared the machine), had reported 24 checks, all PASS, when the
+session ended, and died with it. The third, on the same final database, was
+``make signoff-level LEVEL=spmm NUM_CORES=8 SIGNOFF_FLAGS=--record`` on
+commit fbb676b with the Makefile's SIGNOFF_FLAGS added (20 minutes), alone on
+the machine. It gave::
 
-Sign-off lines of the second run so far::
+   SIGNOFF PASS spmm: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   signoff spmm: 7 passed, 0 failed
 
-   PASS  lock, size, structure, design, placement, equiv, lvs, grid,
-         crossings, parasitics, electrical, slack, corners, macros, clocks,
-         constrained, sdc, exceptions, routing, bench, power, ir, rtl, coverage
-   not yet reported: drc, gatesim, mutants, goals, record
+with the project's own scripts (scan shift, four-state, pin order, Vt mix,
+utilization, clock report) all passing, and wrote runs/signoff.csv. Lines of
+its log (build/own/spmm/signoff-run.log)::
 
-Figures read from that run's own reports: worst setup slack +16.8 ps (SS,
+   PASS  gatesim      24 of 24 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  drc          3 of 3 items passed
+         note: the deck ran on 114 of the die's 567 windows; --seed draws others
+         note: 120644 markers lie in 17 rules that stock blocks break too, and are not judged
+   PASS  mutants      2 of 2 items passed
+   PASS  goals        5 of 5 items passed
+   figures: ... power_mw=96.774 period_ns=1.176 setup_slack_ns=0.01684 hold_slack_ns=0.001931 ...
+
+The rtl check's notes: compared only with scan_en = 0 and test_mode = 0, the
+scan outputs not compared, and 4 of 26,949 compare points (bit 143 of each
+lane's product stage) rest on 20,000 random cycles rather than a proof. The
+drc check ran its deck on 114 of 567 windows, the tool's sample.
+
+Figures read from the third run's reports: worst setup slack +16.8 ps (SS,
 func), worst hold slack +1.9 ps (SS, func and shift), worst register
 clock-pin slew at TT 36.2 ps, static IR drop 0.44% (VDD) and 0.45% (VSS).
 

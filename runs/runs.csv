@@ -21,3 +21,4 @@ signoff,0.017,0.000,-0.002,0,0,,base,a1db921,whole sign-off before hold_swap; cl
 hold_swap,,,,,,,base,e3d41dd,3 capture flops LVT to RVT; first version lost 10 wires in the GDS (extraction rewrote wires) and was replaced; route_third.rst
 eco_layout,,,,,,,eco,e3d41dd,40 cells added (5 flops) and 1 removed; incremental detailed route stopped on DRT-1231 in its third pass (590 violations); route_third.rst
 signoff,0.017,0.000,0.002,0,,,base,e3d41dd,whole sign-off after hold_swap with --record at -j 1; 24 checks reported all PASS (slack clocks electrical lvs included); drc gatesim mutants goals record not reported when the records were written; route_third.rst
+signoff,0.017,0.000,0.002,0,0,,base,fbb676b,make signoff-level LEVEL=spmm SIGNOFF_FLAGS=--record at -j 8 on the final database of flow commit e3d41dd; SIGNOFF PASS 28 passed; own scripts 6 of 6 pass; runs/signoff.csv written; route_third.rst

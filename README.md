@@ -22,13 +22,10 @@ registers, for both revisions; plan.rst: the implementation, floorplan,
 clocking and budgets; design_review.rst: the review findings and what covers
 each; integration.rst: the hand-off views for the chip).
 
-**The base revision is not yet signed off by a complete run.** On the third
-routed run's final database, the whole sign-off had reported 24 checks, all
-PASS (timing, clocks, slew, LVS, equivalence and RTL comparison among them),
-when these figures were written; its drc, gatesim, mutants, goals and record
-checks had not reported. The run before the hold swaps passed drc, gatesim
-and mutants and failed only hold (runs/route_third.rst). The project's own
-scripts pass on the final database.
+**The base revision is signed off.** `make signoff-level LEVEL=spmm` on the
+third routed run's final database (flow on commit e3d41dd, sign-off run from
+commit fbb676b) gave SIGNOFF PASS with 28 checks passing and the project's
+own scripts passing, and wrote runs/signoff.csv (runs/route_third.rst).
 
 **The ECO revision is not signed off.** Its layout stage patched the base
 database, but its detailed route stopped on DRT-1231 (runs/route_third.rst),
@@ -38,20 +35,20 @@ hand-off views yet.
 ## Targets and results
 
 Base revision figures come from the flow on commit e3d41dd at FMA_DEPTH 4
-(runs/route_third.rst), from the sign-off run on its final database (the
-checks it had reported), and from the project's own scripts on the same
+(runs/route_third.rst), from the SIGNOFF PASS run on its final database
+(from commit fbb676b), and from the project's own scripts on the same
 database. ECO revision figures come from `make eco-bench` and the ECO layout
 stage, whose routing did not finish. The fakeram timing views are typical
 only, so every path that touches a macro is an estimate.
 
 | target | specification | base (spmm) | ECO (spmm_eco) |
 |---|---|---|---|
-| function, bit exact against the model | all bench runs pass | 16 of 16 bench items on the RTL; gatesim 24 of 24 before the hold swaps | every bench run passes on the ECO RTL (make eco-bench); no gate-level run |
+| function, bit exact against the model | all bench runs pass | 16 of 16 bench items on the RTL; gatesim 24 of 24 on the final netlist | every bench run passes on the ECO RTL (make eco-bench); no gate-level run |
 | sustained rate, random-sparsity workload | at least 0.9 nonzeros a cycle | 0.966 (`bench_nnz_per_kcycle` 966) | 0.966 (make eco-bench) |
 | fill write after 24 denials | ECO only | not in this revision (starvation of 128 cycles shown) | fill wins after exactly 24 denials (make eco-bench) |
 | write-back within 20 cycles of the last nonzero | RTL assertion on every write-back | holds in every bench run | holds in every bench run, the stall counted |
 | coverage of lines and branches | 90% | 100% and 100% | not run |
-| mutants caught | 85% of 30, 70% of 20 in control | 93.3% and 90% (before the hold swaps) | not run |
+| mutants caught | 85% of 30, 70% of 20 in control | 93.3% and 90% | not run |
 | core clock 850 MHz at SS with OCV | setup slack not negative | +16.8 ps | not run |
 | hold at every corner | not negative | +1.9 ps (worst over SS, TT and FF, both modes) | not run |
 | register port 200 MHz, scan shift 100 MHz | setup and hold met | met (shift mode +1.9 ps hold at SS) | not run |
@@ -59,7 +56,7 @@ only, so every path that touches a macro is an estimate.
 | slew, capacitance | Liberty limits | met | not run |
 | netlist against RTL, equivalence | signoff rtl, equiv | pass | not run |
 | crossings, structure, constraints | signoff | pass | not run |
-| DRC, LVS, routing | clean | 0 router violations, LVS passes; DRC passed before the hold swaps, not yet reported after (no antenna rules in the kit) | not run |
+| DRC, LVS, routing | clean | 0 router violations; DRC (the tool's sample of 114 of 567 windows) and LVS pass (no antenna rules in the kit) | not run |
 | static IR drop | at most 3% per rail | 0.44% (VDD) and 0.45% (VSS) | not run |
 | outline | die 54,100 to 55,250 um2, 1.25 to 1.35 | 54,782 um2, 1.299 (205.362 x 266.76 um) | same outline (frozen) |
 | disturbed instances | ECO only, at most 250 | not applicable | 40 added, 1 removed by the patch; routing not finished |
@@ -70,7 +67,7 @@ only, so every path that touches a macro is an estimate.
 | control outputs after reset | never unknown (four-state) | none unknown | not run |
 | logic cells (synthesized) | about 50,000 planned, corrected to 69,199 | 69,136 without buffers, 74,369 with them (signoff size; limit 100,000) | 74,506 cells with buffers after resynthesis, against 74,369 for the base |
 | clock skew on clk (plan target) | 50 ps at SS, 30 ps at FF | 75.9 ps and 53.7 ps (open) | not run |
-| power, workload | none set | 96.8 mW (before the hold swaps) | not run |
+| power, workload | none set | 96.8 mW | not run |
 
 ## What is closed and what is open
 
@@ -89,9 +86,7 @@ patches, bench runs and layout stage.
 RTL freeze: the RTL is frozen at commit 7a219d8; the files in rtl/ have not
 changed since. The ECO revision changes it only through eco/rtl.patch.
 
-Open: a complete sign-off run of the base revision after the hold swaps
-(the one made had not finished its drc, gatesim, mutants, goals and record
-checks). Open, each a row of signoff/pending with its figure and cause: the plan's
+Closed: SIGNOFF PASS of the base revision (runs/route_third.rst). Open, each a row of signoff/pending with its figure and cause: the plan's
 clock skew target (75.9 ps at SS against 50, after three attempts), two
 mutants and the counter ranges that no bench reaches, and the ECO revision's
 layout, sign-off and hand-off views. Release 1.0 has not been made, because
