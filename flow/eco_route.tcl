@@ -79,9 +79,28 @@ proc eco_route_finish {report} {
     utl::info FLW 994 "eco route: every signal net routed again, [eco_route_release_all] wires removed"
   }
   utl::info FLW 990 "eco route: [eco_route_guides] nets for the detailed router"
+  # The tree's nets carry a non-default rule of double spacing. Read back
+  # from the database, their pin-access wires break that spacing against the
+  # rails and neighbours: the unchanged base layout gave 565 such markers in
+  # the detailed router's first pass, every one on a tree net, none fixable,
+  # and the router's repair of them ripped up untouched nets until it stopped
+  # on DRT-1231. Sign-off holds these nets to the LEF spacing, so the rule is
+  # taken off for the detailed route and put back after it.
+  set ndr_nets {}
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+      lappend ndr_nets $net $rule
+      $net setNonDefaultRule NULL
+    }
+  }
+  utl::info FLW 995 "eco route: non-default rule off on [expr {[llength $ndr_nets] / 2}] nets for the detailed route"
   utl::teeStringBegin
   set failed [catch {detailed_route -output_drc $report -verbose 1} message]
   set text [utl::teeStringEnd]
+  foreach {net rule} $ndr_nets {
+    $net setNonDefaultRule $rule
+  }
   if {$failed} {
     set names [eco_route_extra]
     foreach {- pin} [regexp -all -inline {[Pp]in (\S+) (?:does not have|has no) access point} $text] {
