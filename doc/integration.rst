@@ -334,4 +334,8 @@ are its own, because the added and moved cells change paths and loads near the
 bank select. The views of a revision are used only with that revision's GDS
 and netlist, and the library names (spmm_base_SS, spmm_eco_SS) tell them
 apart. The ECO views are built with ``make handoff FLOW_VARIANT=eco`` from the
-ECO's final database, which does not exist yet, so they have not been built.
+ECO's final database (runs/eco_first.rst). Built from the databases of
+route_third and eco_first, the figures of the hand-off summary table of the
+two revisions differ by at most 0.23 ps (the fill inputs' hold at SS, 293.80
+ps in the base and 294.03 ps in the ECO revision) and the clk pin
+capacitance by 0.01 fF; the reg_clk figures are equal.

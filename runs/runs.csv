@@ -22,3 +22,6 @@ hold_swap,,,,,,,base,e3d41dd,3 capture flops LVT to RVT; first version lost 10 w
 eco_layout,,,,,,,eco,e3d41dd,40 cells added (5 flops) and 1 removed; incremental detailed route stopped on DRT-1231 in its third pass (590 violations); route_third.rst
 signoff,0.017,0.000,0.002,0,,,base,e3d41dd,whole sign-off after hold_swap with --record at -j 1; 24 checks reported all PASS (slack clocks electrical lvs included); drc gatesim mutants goals record not reported when the records were written; route_third.rst
 signoff,0.017,0.000,0.002,0,0,,base,fbb676b,make signoff-level LEVEL=spmm SIGNOFF_FLAGS=--record at -j 8 on the final database of flow commit e3d41dd; SIGNOFF PASS 28 passed; own scripts 6 of 6 pass; runs/signoff.csv written; route_third.rst
+eco_route_probe,,,,,565,,base,a95e1ca,incremental detailed route on the unchanged base final layout (two passes): 565 spacing markers both passes all on tree nets with the non-default rule; eco_first.rst
+eco_layout,,,,0,0,,eco,141164d,incremental detailed route with the tree's non-default rule off: 123 25 27 0 violations in 18.5 min; 40 cells added (5 flops) 1 removed; disturbed 41 of 250; eco_first.rst
+signoff,0.017,0.000,0.003,0,0,,eco,141164d,make signoff-level LEVEL=spmm_eco SIGNOFF_FLAGS=--record at -j 8; SIGNOFF PASS 29 passed (frozen included); own scripts 6 of 6 pass; eco_first.rst

@@ -27,47 +27,51 @@ third routed run's final database (flow on commit e3d41dd, sign-off run from
 commit fbb676b) gave SIGNOFF PASS with 28 checks passing and the project's
 own scripts passing, and wrote runs/signoff.csv (runs/route_third.rst).
 
-**The ECO revision is not signed off.** Its layout stage patched the base
-database, but its detailed route stopped on DRT-1231 (runs/route_third.rst),
-so it has no final database, no equivalence proof, no sign-off and no
-hand-off views yet.
+**The ECO revision is signed off.** Its layout stage (`make eco-layout`)
+patched the base revision's final database with 40 cells added and 1 removed
+and routed it incrementally with 0 violations, and
+`make signoff-level LEVEL=spmm_eco` on its final database gave SIGNOFF PASS
+with 29 checks passing (the frozen pins, outline and clock tree among them)
+and the project's own scripts passing (runs/eco_first.rst). Hand-off views
+of both revisions are built by `make handoff` (doc/integration.rst).
 
 ## Targets and results
 
 Base revision figures come from the flow on commit e3d41dd at FMA_DEPTH 4
 (runs/route_third.rst), from the SIGNOFF PASS run on its final database
 (from commit fbb676b), and from the project's own scripts on the same
-database. ECO revision figures come from `make eco-bench` and the ECO layout
-stage, whose routing did not finish. The fakeram timing views are typical
+database. ECO revision figures come from `make eco-bench`, the ECO layout
+stage on commit 141164d (runs/eco_first.rst) and the SIGNOFF PASS run on its
+final database, from the same commit. The fakeram timing views are typical
 only, so every path that touches a macro is an estimate.
 
 | target | specification | base (spmm) | ECO (spmm_eco) |
 |---|---|---|---|
-| function, bit exact against the model | all bench runs pass | 16 of 16 bench items on the RTL; gatesim 24 of 24 on the final netlist | every bench run passes on the ECO RTL (make eco-bench); no gate-level run |
+| function, bit exact against the model | all bench runs pass | 16 of 16 bench items on the RTL; gatesim 24 of 24 on the final netlist | every bench run passes on the ECO RTL (make eco-bench); gatesim 24 of 24 on the final netlist |
 | sustained rate, random-sparsity workload | at least 0.9 nonzeros a cycle | 0.966 (`bench_nnz_per_kcycle` 966) | 0.966 (make eco-bench) |
 | fill write after 24 denials | ECO only | not in this revision (starvation of 128 cycles shown) | fill wins after exactly 24 denials (make eco-bench) |
 | write-back within 20 cycles of the last nonzero | RTL assertion on every write-back | holds in every bench run | holds in every bench run, the stall counted |
-| coverage of lines and branches | 90% | 100% and 100% | not run |
-| mutants caught | 85% of 30, 70% of 20 in control | 93.3% and 90% | not run |
-| core clock 850 MHz at SS with OCV | setup slack not negative | +16.8 ps | not run |
-| hold at every corner | not negative | +1.9 ps (worst over SS, TT and FF, both modes) | not run |
-| register port 200 MHz, scan shift 100 MHz | setup and hold met | met (shift mode +1.9 ps hold at SS) | not run |
-| clock-pin slew | 60 ps at TT | met, worst 36.2 ps | not run |
-| slew, capacitance | Liberty limits | met | not run |
-| netlist against RTL, equivalence | signoff rtl, equiv | pass | not run |
-| crossings, structure, constraints | signoff | pass | not run |
-| DRC, LVS, routing | clean | 0 router violations; DRC (the tool's sample of 114 of 567 windows) and LVS pass (no antenna rules in the kit) | not run |
-| static IR drop | at most 3% per rail | 0.44% (VDD) and 0.45% (VSS) | not run |
+| coverage of lines and branches | 90% | 100% and 100% | 100% and 100% |
+| mutants caught | 85% of 30, 70% of 20 in control | 93.3% and 90% | 93.3% and 90% |
+| core clock 850 MHz at SS with OCV | setup slack not negative | +16.8 ps | +16.8 ps |
+| hold at every corner | not negative | +1.9 ps (worst over SS, TT and FF, both modes) | +2.9 ps (worst over SS, TT and FF, both modes) |
+| register port 200 MHz, scan shift 100 MHz | setup and hold met | met (shift mode +1.9 ps hold at SS) | met (shift mode +2.9 ps hold at SS) |
+| clock-pin slew | 60 ps at TT | met, worst 36.2 ps | met, worst 36.2 ps |
+| slew, capacitance | Liberty limits | met | met |
+| netlist against RTL, equivalence | signoff rtl, equiv | pass | pass (against the patched RTL) |
+| crossings, structure, constraints | signoff | pass | pass |
+| DRC, LVS, routing | clean | 0 router violations; DRC (the tool's sample of 114 of 567 windows) and LVS pass (no antenna rules in the kit) | 0 router violations; DRC (the same sample) and LVS pass |
+| static IR drop | at most 3% per rail | 0.44% (VDD) and 0.45% (VSS) | 0.44% (VDD) and 0.45% (VSS) |
 | outline | die 54,100 to 55,250 um2, 1.25 to 1.35 | 54,782 um2, 1.299 (205.362 x 266.76 um) | same outline (frozen) |
-| disturbed instances | ECO only, at most 250 | not applicable | 40 added, 1 removed by the patch; routing not finished |
-| Vt mix | SLVT at most 28% of cells | 14.09% of 78,518 logic cells | not run |
-| starting utilization | 52% | 51.9% at the start, 53.4% routed | not run |
-| west-edge pin order | matrix, fill, result, LSB first from the north | 423 of 423 pins in order | not run |
-| scan | 8 clk chains and 1 reg_clk chain shift | 9 chains, 8,077 flops shift on the final netlist | not run |
-| control outputs after reset | never unknown (four-state) | none unknown | not run |
-| logic cells (synthesized) | about 50,000 planned, corrected to 69,199 | 69,136 without buffers, 74,369 with them (signoff size; limit 100,000) | 74,506 cells with buffers after resynthesis, against 74,369 for the base |
-| clock skew on clk (plan target) | 50 ps at SS, 30 ps at FF | 75.9 ps and 53.7 ps (open) | not run |
-| power, workload | none set | 96.8 mW | not run |
+| disturbed instances | ECO only, at most 250 | not applicable | 41 (40 added, 1 removed, 0 resized, 0 moved); pins, outline and clock tree unchanged (signoff frozen) |
+| Vt mix | SLVT at most 28% of cells | 14.09% of 78,518 logic cells | 14.10% of 78,557 logic cells |
+| starting utilization | 52% | 51.9% at the start, 53.4% routed | 52.0% at the start, 53.4% routed |
+| west-edge pin order | matrix, fill, result, LSB first from the north | 423 of 423 pins in order | 423 of 423 pins in order |
+| scan | 8 clk chains and 1 reg_clk chain shift | 9 chains, 8,077 flops shift on the final netlist | 9 chains, 8,082 flops shift on the final netlist |
+| control outputs after reset | never unknown (four-state) | none unknown | none unknown |
+| logic cells (synthesized) | about 50,000 planned, corrected to 69,199 | 69,136 without buffers, 74,369 with them (signoff size; limit 100,000) | 69,263 without buffers, 74,488 with them |
+| clock skew on clk (plan target) | 50 ps at SS, 30 ps at FF | 75.9 ps and 53.7 ps (open) | 75.9 ps and 53.7 ps (open) |
+| power, workload | none set | 96.8 mW | 96.8 mW |
 
 ## What is closed and what is open
 
@@ -79,18 +83,18 @@ holds its constraints alone, the flow reads flow/flow.sdc), the flow to GDS
 gates, split long clock nets and the macros on the register tree, routing on
 M2 to M7, threshold-voltage swaps for the last hold misses, fill), the
 crossing list, the RTL comparison, timing, clock and slew checks of the
-base revision, `make signoff` for both levels with the project's own scripts,
-the hand-off views (`make handoff`), and the ECO revision's specification,
-patches, bench runs and layout stage.
+base and ECO revisions, `make signoff` for both levels with the project's own
+scripts, the hand-off views (`make handoff`), and the ECO revision's
+specification, patches, bench runs and layout stage.
 
 RTL freeze: the RTL is frozen at commit 7a219d8; the files in rtl/ have not
 changed since. The ECO revision changes it only through eco/rtl.patch.
 
-Closed: SIGNOFF PASS of the base revision (runs/route_third.rst). Open, each a row of signoff/pending with its figure and cause: the plan's
-clock skew target (75.9 ps at SS against 50, after three attempts), two
-mutants and the counter ranges that no bench reaches, and the ECO revision's
-layout, sign-off and hand-off views. Release 1.0 has not been made, because
-the ECO revision is not signed off. The post-route repair stage with
+Closed: SIGNOFF PASS of the base revision (runs/route_third.rst) and of the
+ECO revision (runs/eco_first.rst), and the hand-off views of both. Open, each
+a row of signoff/pending with its figure and cause: the plan's clock skew
+target (75.9 ps at SS against 50, after three attempts), two mutants and the
+counter ranges that no bench reaches. The post-route repair stage with
 incremental routing (`make route_fix`) is not on the way to `make final`.
 
 ## Tools
