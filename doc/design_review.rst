@@ -206,6 +206,17 @@ testbench (tb/spmm_tb.sv). Flow results are recorded in ``runs/``.
      - A stage on the routed layout moves one flop or gate of each such path
        to a slower threshold voltage, with no placement or routing change.
      - signoff slack and lvs on the third routed run
+   * - R21
+     - The ECO's incremental detailed route on the routed base stopped on
+       DRT-1231. Read back from the database, the tree nets' pin-access
+       wires break the double spacing of the tree's non-default rule (565
+       markers on the unchanged base), which the router cannot mend, and its
+       repair of them ripped up untouched nets.
+     - medium
+     - Incremental detailed routes take the rule off the tree nets and put it
+       back after; sign-off holds these nets to the LEF spacing.
+     - the ECO layout stage and signoff routing, drc and lvs of spmm_eco
+       (eco_first)
    * - E1
      - ECO revision: the skid holds two beats of the next fill when the
        buffer becomes free, and the first write is denied 24 times. xf_ready

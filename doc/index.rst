@@ -14,3 +14,4 @@ is built in ASAP7 at 850 MHz as one hardened level with 18 SRAM macros.
    plan
    design_review
    integration
+   release

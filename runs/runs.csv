@@ -25,3 +25,5 @@ signoff,0.017,0.000,0.002,0,0,,base,fbb676b,make signoff-level LEVEL=spmm SIGNOF
 eco_route_probe,,,,,565,,base,a95e1ca,incremental detailed route on the unchanged base final layout (two passes): 565 spacing markers both passes all on tree nets with the non-default rule; eco_first.rst
 eco_layout,,,,0,0,,eco,141164d,incremental detailed route with the tree's non-default rule off: 123 25 27 0 violations in 18.5 min; 40 cells added (5 flops) 1 removed; disturbed 41 of 250; eco_first.rst
 signoff,0.017,0.000,0.003,0,0,,eco,141164d,make signoff-level LEVEL=spmm_eco SIGNOFF_FLAGS=--record at -j 8; SIGNOFF PASS 29 passed (frozen included); own scripts 6 of 6 pass; eco_first.rst
+release,0.017,0.000,0.002,0,0,,base,01782ae,signoff run signoff/spmm.toml --release -j 7: SIGNOFF PASS 29 passed; record 18 of 18; doc/release.rst
+release,0.017,0.000,0.003,0,0,,eco,01782ae,signoff run signoff/spmm_eco.toml --release -j 7: SIGNOFF PASS 30 passed; record 19 of 19; doc/release.rst

@@ -20,7 +20,8 @@ lane, the y row, the register port) with the standard cells coloured by unit.
 The specification is in doc/ (interface.rst: everything seen at the ports and
 registers, for both revisions; plan.rst: the implementation, floorplan,
 clocking and budgets; design_review.rst: the review findings and what covers
-each; integration.rst: the hand-off views for the chip).
+each; integration.rst: the hand-off views for the chip; release.rst: the
+release notes).
 
 **The base revision is signed off.** `make signoff-level LEVEL=spmm` on the
 third routed run's final database (flow on commit e3d41dd, sign-off run from
@@ -34,6 +35,9 @@ and routed it incrementally with 0 violations, and
 with 29 checks passing (the frozen pins, outline and clock tree among them)
 and the project's own scripts passing (runs/eco_first.rst). Hand-off views
 of both revisions are built by `make handoff` (doc/integration.rst).
+
+**Release 1.0** (doc/release.rst): `signoff run --release` gave SIGNOFF PASS
+for spmm and for spmm_eco on commit 01782ae.
 
 ## Targets and results
 
