@@ -675,3 +675,16 @@ at most 250 instances are added or moved. The base therefore places xbank_select
 and the issue hold logic as one cluster in the north band, above the middle of
 the x row, in a region sized for 40% density with the ECO's cells included. It
 also keeps setup slack on the path from xbank_select into the issue hold.
+
+The stage (eco/stage.mk) compares the resynthesized ECO netlist with the base
+layout, copies the changed cones in with the registers' names, places only
+the new cells inside the cluster with every other cell locked, hangs the new
+flops on the nearest ungated clk leaf whose load stays within the tree's
+largest leaf, and stitches them into the nearest chain. Routing is
+incremental: global routing keeps every net's guides, only the nets whose
+pins changed lose their wires, and the tree nets' double-spacing rule is
+taken off for the detailed route and put back after it, because the router
+cannot judge the tree's old pin-access wires against that rule (design
+review R21). In the first complete run (runs/eco_first.rst) the patch added
+40 cells and removed 1, the flops went on clknet_leaf_12_clk_regs 3.1 um
+away and into chain 4, and the route ended with 0 violations.
