@@ -3,7 +3,7 @@
 
 ECO_VARIANT ?= eco
 ECO_BASE ?= base
-ECO_THREADS ?= 4
+ECO_THREADS ?= $(NUM_CORES)
 ECO_ROUTE_ALL ?= 0
 ECO_LIMIT := 250
 ECO_RESULTS = $(WORK_HOME)/results/asap7/spmm/$(ECO_VARIANT)

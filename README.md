@@ -125,7 +125,7 @@ placed database, and the floorplan and scan check. Other targets:
 | `make unit` | the unit benches of the FIFO, decoder, x store, register port, issue, y store and FMA array |
 | `make synth`, `make floorplan`, `make place` | flow stages into build/flow, a database after each |
 | `make cts`, `make global_route`, `make route`, `make hold_swap`, `make final` | clock tree, routing, the hold swaps on the routed layout, fill, final report and GDS |
-| `make signoff` | the flow to GDS for both revisions, then for each level the whole `signoff run` and the project's own scripts (scan shift, four-state, pin order, Vt mix, utilization, clock report); about 4.5 hours on 8 threads |
+| `make signoff` | the flow to GDS for both revisions, then for each level the whole `signoff run` and the project's own scripts (scan shift, four-state, pin order, Vt mix, utilization, clock report); about 3.5 hours on 8 threads (from the stage logs of route_third and eco_first: base flow 2.2 hours, ECO synthesis and layout 40 minutes, the two sign-offs 20 and 22 minutes); a detailed route peaks at 33 GB |
 | `make signoff-level LEVEL=spmm_eco` | sign-off and own scripts of one level on its existing final database |
 | `make cell-counts` | synthesis at FMA_DEPTH 4, 5 and 6 with cell counts by unit |
 | `make handoff` | GDS, netlists, LEF abstract, SPEF and Liberty views at SS, TT and FF, SDC of each mode, into build/handoff |
