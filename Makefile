@@ -41,10 +41,10 @@ SYNTH_INPUTS = $(RTL_FILES) constraints/func.sdc flow/config.mk \
 FLOORPLAN_INPUTS = $(STAMPS)/synth flow/config.mk flow/floorplan.py flow/pins.csv \
   flow/place_pins.tcl flow/place_macros.tcl flow/pdn.tcl flow/hooks/scan_swap.tcl
 GLOBAL_PLACE_INPUTS = $(STAMPS)/floorplan flow/hooks/keep_pins.tcl flow/hooks/post_global_place.tcl flow/hooks/scan_stitch.tcl \
-  flow/hooks/scan_trace.tcl
+  flow/hooks/scan_trace.tcl flow/hooks/spares.tcl flow/spares.json scripts/spare_plan.py
 PLACE_INPUTS = $(STAMPS)/global_place flow/hooks/supplies.tcl
 
-.PHONY: synth floorplan global_place place cts global_route route route_fix hold_swap final signoff signoff-level signoff-run scan-shift four-state pin-order vt-mix utilization clock-report ci-flow flow-checks place-timing cell-counts floorplan-check ir-estimate early unit function-checks ci
+.PHONY: synth floorplan global_place place cts global_route route route_fix hold_swap final signoff signoff-level signoff-run scan-shift four-state pin-order vt-mix utilization clock-report spares spare-check ci-flow flow-checks place-timing cell-counts floorplan-check ir-estimate early unit function-checks ci
 
 synth:
 	@$(STAMP) check $(STAMPS)/synth --database $(RESULTS)/1_synth.odb --settings '$(SETTINGS)' $(SYNTH_INPUTS) || { \
@@ -149,7 +149,7 @@ early: place
 # sign-off: the signoff command on the final database of each level, and the
 # project's own scripts for what it does not measure
 SIGNOFF_OUT := build/signoff/spmm
-OWN_CHECKS := scan-shift four-state pin-order vt-mix utilization clock-report
+OWN_CHECKS := scan-shift four-state pin-order vt-mix utilization clock-report spares
 LEVEL ?= spmm
 
 ifeq ($(LEVEL),spmm_eco)
@@ -158,12 +158,14 @@ CHECK_OUT = build/signoff/spmm_eco
 CHECK_RESULTS = $(WORK_HOME)/results/asap7/spmm/$(ECO_VARIANT)
 CHECK_REPORTS = $(WORK_HOME)/reports/asap7/spmm/$(ECO_VARIANT)
 CHECK_RTL = $(ECO_RTL_PATHS)
+CHECK_SPARES = --used $(CHECK_REPORTS)/spares_used.txt --retired $(CHECK_REPORTS)/spares_retired.txt
 else
 CHECK_TOML = signoff/spmm.toml
 CHECK_OUT = $(SIGNOFF_OUT)
 CHECK_RESULTS = $(RESULTS)
 CHECK_REPORTS = $(REPORTS)
 CHECK_RTL =
+CHECK_SPARES =
 endif
 
 signoff: final eco-layout
@@ -211,6 +213,16 @@ utilization:
 	python3 scripts/check_utilization.py --floorplan $(FLOORPLAN_DIR)/floorplan.json --synth $(CHECK_RESULTS)/1_synth.odb \
 	  --start $(RESULTS)/2_floorplan.odb --placed $(RESULTS)/3_place.odb --final $(CHECK_RESULTS)/6_final.odb
 
+# spare islands: on the placed database, then on the final one against it
+spare-check: place
+	python3 scripts/check_spares.py $(RESULTS)/3_place.odb --floorplan $(FLOORPLAN_DIR)/floorplan.json \
+	  --report $(REPORTS)/spares_placed.txt
+
+spares:
+	python3 scripts/check_spares.py $(RESULTS)/3_place.odb --floorplan $(FLOORPLAN_DIR)/floorplan.json
+	python3 scripts/check_spares.py $(CHECK_RESULTS)/6_final.odb --floorplan $(FLOORPLAN_DIR)/floorplan.json \
+	  --start $(RESULTS)/3_place.odb $(CHECK_SPARES) --report $(CHECK_REPORTS)/spares_final.txt
+
 clock-report:
 	python3 scripts/clock_report.py $(CHECK_RESULTS)/6_final.odb --spef $(CHECK_OUT)/parasitics \
 	  --out $(CHECK_REPORTS)/clock_report --jobs 4
@@ -241,7 +253,7 @@ ci:
 	@mkdir -p $(CI_LOGS)
 	@$(MAKE) --no-print-directory function-checks > $(CI_LOGS)/function.log 2>&1 & function_job=$$!; \
 	passed=0; failed=0; \
-	for step in flow-checks place floorplan-check early; do \
+	for step in flow-checks place floorplan-check spare-check early; do \
 	  if $(MAKE) --no-print-directory $$step > $(CI_LOGS)/$$step.log 2>&1; then \
 	    passed=$$((passed + 1)); echo "ci: $$step passed"; \
 	  else \

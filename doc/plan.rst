@@ -658,6 +658,59 @@ alone move the count by half, and the corrected size is well within it.
      - 86,427
 
 
+Spare cells
+-----------
+
+The base revision carries spare cells, so that a later functional change can
+be made in the metal and via layers alone, keeping the base layers' masks.
+A flow stage after global placement (flow/hooks/spares.tcl, with the places
+chosen by scripts/spare_plan.py and the mix in flow/spares.json) builds them
+in islands and fixes them in place before detailed placement.
+
+Mix. A small fix usually adds or inverts a term of a condition (NAND2, NOR2
+and INV), adds an AND-OR or OR-AND term or a select (AOI21, OAI21, AOI22),
+compares or flips a bit (XOR2, XNOR2), repairs a slow or long net (BUF) or
+adds a state bit (a scan flop). Every spare is of the LVT flavor, the gates
+at the x1 drive (BUF at x2) and the flops SDFHx4, the largest scan flop, so
+that repair never sizes a spare flop up for its scan hop. Each spread island
+holds 2 NAND2, 2 NOR2, 1 AOI21, 1 OAI21, 1 AOI22, 1 XOR2, 1 XNOR2, 2 INV and
+2 BUF, one scan flop and one TIELO for every 24 tied inputs (two an island):
+16 cells.
+
+Cluster. The known change, the denied-fill count, maps onto the spare mix as
+63 gates (24 INV, 16 NOR2, 13 NAND2, 3 AOI21, 2 OAI21, 3 XNOR2, 2 XOR2) and
+5 flops, read from the ECO stage's mapping on a globally placed base with the
+spares in it. The ECO cluster therefore holds four islands of 14 INV,
+10 NOR2, 8 NAND2, 3 AOI21, 3 OAI21, 2 AOI22, 2 XOR2, 2 XNOR2, 4 BUF and 3
+scan flops, at least twice each mapped count (56, 40, 32, 12, 12, 8, 8) and
+12 scan flops, 4 tie cells an island.
+
+Spread. Every standard cell must have an island within 40 um. The FMA lanes'
+columns are kept free of spares, so the spread islands stand in the strips of
+the FMA band above and below the lane columns, in the macro rows' channels
+and strips, and along the edges of the north and south bands. The middle of
+the lanes lies about 36 um from either strip, so each strip first gets ten
+islands at an even pitch of about 20 um, which keeps every point of the lanes
+within 38.5 um of one; the other islands are then chosen greedily over the
+placed cells within 38.5 um, and an island that no cell needs is dropped. The
+1.5 um between the choice and the check is for the cells that detailed
+placement and repair move. On the first placement with spares this gave 32
+spread islands and 732 spare cells in all (608 gates, 44 flops and 80 tie
+cells), about 1% of the logic cells against the 2% allowed.
+
+Rules. Every gate input is tied low through its island's tie cells, outputs
+stay open, and every spare, tie cells included, is FIRM and dont_touch, so
+that no later step moves, sizes or removes it. The spare flops are scan flops
+with D tied and SE on scan_en, clocked from the clk port's net, which feeds
+only ungated sinks before the tree is built, so that the tree builder gives
+them ungated leaves: a flop that may join new logic must run whenever that
+logic can change. They are FIRM but not dont_touch, because the tree builder
+must connect their clock pins and repair must be able to buffer their scan
+hops. The scan stitch after placement takes them into the chains like any
+other clk flop, so using one changes only its D and Q wiring. scripts/check_spares.py checks the islands, their mix, the
+share, the rules above and the 40 um reach on the placed database, and on the
+final database also that every spare is where and what it was when placed.
+
 ECO readiness
 -------------
 
@@ -669,22 +722,38 @@ Fill writes and gathers on one bank. It is about 60 gates and 5 flip-flops,
 and one more term in the issue hold. The forced hold costs one
 cycle like any other hold, and the latency bound still holds.
 
-The ECO is a script on the routed base database. Macros, pins and the clock tree
-stay frozen, the new flip-flops join existing clock leaves and scan chains, and
-at most 250 instances are added or moved. The base therefore places xbank_select
-and the issue hold logic as one cluster in the north band, above the middle of
-the x row, in a region sized for 40% density with the ECO's cells included. It
-also keeps setup slack on the path from xbank_select into the issue hold.
+The ECO is a script on the routed base database, and from release 1.1 on a
+metal-only change: macros, pins, the clock tree, the placement and the base
+layers (every cell and its place, fill included) stay frozen, so that the
+base's masks below the first metal can be kept if the change comes after
+they are made. The base therefore places xbank_select and the issue hold
+logic as one cluster in the north band, above the middle of the x row, in a
+region sized for 40% density with the ECO's cells included, and puts the
+cluster's spare islands there (Spare cells). It also keeps setup slack on
+the path from xbank_select into the issue hold.
 
 The stage (eco/stage.mk) compares the resynthesized ECO netlist with the base
-layout, copies the changed cones in with the registers' names, places only
-the new cells inside the cluster with every other cell locked, hangs the new
-flops on the nearest ungated clk leaf whose load stays within the tree's
-largest leaf, and stitches them into the nearest chain. Routing is
-incremental: global routing keeps every net's guides, only the nets whose
-pins changed lose their wires, and the tree nets' double-spacing rule is
-taken off for the detailed route and put back after it, because the router
-cannot judge the tree's old pin-access wires against that rule (design
-review R21). In the first complete run (runs/eco_first.rst) the patch added
-40 cells and removed 1, the flops went on clknet_leaf_12_clk_regs 3.1 um
-away and into chain 4, and the route ended with 0 violations.
+layout and finds the functional patch, with the registers' names
+(scripts/eco_patch.py). scripts/eco_spares.py synthesizes the patch's new
+gates again with the spare mix as the only cells (Yosys and ABC on the slow
+LVT Liberty of those cells), gives each gate the free spare of its kind and
+each new flop the free spare flop that adds the least wire to what it
+connects to, and retires the one cell that the patch removes: its pins leave
+their nets, its inputs go to the nearest spare tie net and its output stays
+open. A used spare flop keeps its clock leaf and its place in its scan chain;
+its D leaves the tie net, and its QN net, which carries the chain on, also
+feeds the new logic. scripts/eco_apply.tcl applies this on a copy of the base
+layout, fails if any instance was added, moved, turned or resized, and
+routes only the changed nets. Routing is incremental: global routing keeps
+every net's guides, only the nets whose pins changed lose their wires, and
+the tree nets' double-spacing rule is taken off for the detailed route and
+put back after it, because the router cannot judge the tree's old pin-access
+wires against that rule (design review R21). Timing misses on the longer
+wires to spares are to be fixed by the choice of spare, the layers or spare
+buffers, never by new cells; the threshold-voltage swap of the base flow is
+not used, since implants are base layers.
+
+In release 1.0 the stage added the patch's cells instead: in its first
+complete run (runs/eco_first.rst) the patch added 40 cells and removed 1, the
+flops went on clknet_leaf_12_clk_regs 3.1 um away and into chain 4, and the
+route ended with 0 violations.

@@ -82,6 +82,8 @@ foreach path $paths {
       set chosen $name
       break
     }
+    # spare cells keep their masters
+    if {[string match spare_* $name]} continue
     set inst [get_cells $name]
     set master [get_property $inst ref_name]
     set slower [hold_swap_slower $master]

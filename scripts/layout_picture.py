@@ -21,6 +21,7 @@ UNITS = [
     ("u_ystore", "u_ystore.", "ystore", (0, 0, 139)),
     ("u_csr", "u_csr.", "csr", (230, 171, 2)),
     ("u_regport", "u_regport.", "regport", (166, 118, 29)),
+    ("spare", "spare_", "spare", (0, 0, 0)),
     ("clock", None, "clock tree", (90, 90, 90)),
     ("other", None, "other", (175, 175, 175)),
 ]
@@ -228,6 +229,7 @@ def main():
     skipped = {"filler": 0, "tap": 0}
     macros = []
     fma_cells = []
+    islands = {}
     for kind, master, box, name in instances:
         if kind in skipped:
             skipped[kind] += 1
@@ -237,6 +239,10 @@ def main():
             continue
         unit = unit_of(name)
         counts[unit] += 1
+        if unit == "spare":
+            island = name.split("_")[1]
+            old = islands.get(island, box)
+            islands[island] = (min(old[0], box[0]), min(old[1], box[1]), max(old[2], box[2]), max(old[3], box[3]))
         if unit.startswith("lane_"):
             fma_cells.append((name.replace("/", "."), (box[0] + box[2]) / 2, (box[1] + box[3]) / 2))
         colour = COLOURS[unit]
@@ -296,6 +302,12 @@ def main():
     for lane in lanes:
         canvas.outline(*pixel_box(lane["rect"]), LANE_EDGE, dash=(3, 2))
 
+    # spare islands, ringed so that they show at this scale
+    for box in islands.values():
+        left, top, right, bottom = pixel_box((box[0] - 1.5, box[1] - 1.5, box[2] + 1.5, box[3] + 1.5))
+        canvas.outline(left, top, right, bottom, COLOURS["spare"])
+        canvas.outline(left - 1, top - 1, right + 1, bottom + 1, COLOURS["spare"])
+
     # band and lane names
     for band in bands:
         rect = band["rect"]
@@ -329,6 +341,7 @@ def main():
     print(f"{'unit':<16} {'colour':<8} {'cells':>7}")
     for key, _, _, colour in UNITS:
         print(f"{key:<16} #{colour[0]:02x}{colour[1]:02x}{colour[2]:02x}  {counts[key]:>7}")
+    print(f"spare islands: {len(islands)}, ringed in black")
     print(f"bands: {', '.join(band['name'] for band in bands) if bands else 'none in the floorplan'} (black lines)")
     if not lanes:
         print("lanes: the floorplan has no lane columns, so none are drawn")
