@@ -1051,6 +1051,7 @@ def main():
     parser.add_argument("--top", default="spmm")
     parser.add_argument("--commands", type=pathlib.Path, required=True)
     parser.add_argument("--summary", type=pathlib.Path, required=True)
+    parser.add_argument("--json", type=pathlib.Path, help="the commands as JSON too, with the database's names")
     arguments = parser.parse_args()
     started = time.monotonic()
 
@@ -1350,6 +1351,9 @@ def main():
     prover.close()
 
     write_commands(arguments.commands, patch, layout)
+    if arguments.json:
+        arguments.json.write_text(json.dumps([[field if not isinstance(field, dict) else dict(sorted(field.items()))
+                                               for field in command] for command in patch.commands], indent=0) + "\n")
     summary = {
         "changed_modules": changed,
         "added": sorted(patch.added),

@@ -9,9 +9,7 @@ gds = "build/flow/results/asap7/spmm/eco/6_final.gds"
 
 [frozen]
 start = "build/flow/results/asap7/spmm/base/6_final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_xbank_select/denied_count*"]
-reason = "the five flops of the denied-fill count are new sinks of an existing clk leaf"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers", "placement"]
 
 [[goal]]
 figure = "eco_disturbed_cells"
