@@ -678,12 +678,14 @@ holds 2 NAND2, 2 NOR2, 1 AOI21, 1 OAI21, 1 AOI22, 1 XOR2, 1 XNOR2, 2 INV and
 16 cells.
 
 Cluster. The known change, the denied-fill count, maps onto the spare mix as
-63 gates (24 INV, 16 NOR2, 13 NAND2, 3 AOI21, 2 OAI21, 3 XNOR2, 2 XOR2) and
-5 flops, read from the ECO stage's mapping on a globally placed base with the
-spares in it. The ECO cluster therefore holds four islands of 14 INV,
-10 NOR2, 8 NAND2, 3 AOI21, 3 OAI21, 2 AOI22, 2 XOR2, 2 XNOR2, 4 BUF and 3
-scan flops, at least twice each mapped count (56, 40, 32, 12, 12, 8, 8) and
-12 scan flops, 4 tie cells an island.
+51 gates (16 INV, 14 NOR2, 10 NAND2, 5 OAI21, 3 XOR2, 2 AOI21, 1 XNOR2) and
+5 flops, read from the ECO stage's mapping on a placed base with the spares
+in it. A first trial mapping, which also kept gates whose outputs nothing
+read, gave 63 gates (24 INV, 16 NOR2, 13 NAND2), and the cluster was sized on
+it. The ECO cluster holds four islands of 14 INV, 10 NOR2, 8 NAND2, 3 AOI21,
+3 OAI21, 2 AOI22, 2 XOR2, 2 XNOR2, 4 BUF and 3 scan flops (56, 40, 32, 12,
+12, 8, 8, 8, 16 and 12 in all), at least twice each count of either mapping
+and 12 scan flops, with 4 tie cells an island.
 
 Spread. Every standard cell must have an island within 40 um. The FMA lanes'
 columns are kept free of spares, so the spread islands stand in the strips of

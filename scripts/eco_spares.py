@@ -68,7 +68,7 @@ def read_commands(path):
     return nets, cells, flops, connects, disconnects, removes
 
 
-def resynthesize(cells, library, spare_masters, liberty_files, work):
+def resynthesize(cells, library, spare_masters, liberty_files, work, needed):
     """the new gates as a netlist of spare masters: (gates, aliases)
 
     gates: list of (name, master, {pin: net}); aliases: {output net: net}
@@ -84,7 +84,8 @@ def resynthesize(cells, library, spare_masters, liberty_files, work):
                 readers[net].append(name)
     inputs = sorted({net for name, (master, pins) in cells.items() for pin, net in pins.items()
                      if pin in library[master].inputs and net not in drivers})
-    outputs = sorted(drivers)
+    # only nets that something outside the new gates reads leave the module
+    outputs = sorted(net for net in drivers if net in needed)
     masters = sorted({master for master, _ in cells.values()})
     lines = []
     for master in masters:
@@ -222,21 +223,41 @@ def main():
         if master not in library or library[master].state or library[master].gate:
             raise SpareError(f"patch gate master {master} is not a plain gate")
 
-    gates, aliases = resynthesize(cells, library, spare_masters, arguments.liberty, arguments.work)
+    # nets of the new gates that base pins, new flops or ports read
+    needed = {net for _, _, net in connects} | {pins["D"] for _, pins in flops.values() if "D" in pins}
+    needed |= {net for _, net in layout.ports.values()}
+    for name, (master, pins) in layout.cells.items():
+        if name in removes:
+            continue
+        for pin, net in pins.items():
+            if layout.masters[master]["pins"].get(pin) == "input":
+                needed.add(net)
+    gates, aliases = resynthesize(cells, library, spare_masters, arguments.liberty, arguments.work, needed)
     kinds = Counter(master for _, master, _ in gates)
     print(f"eco spares: mapped to {len(gates)} gates: " +
           ", ".join(f"{master.split('_')[0]} {count}" for master, count in sorted(kinds.items())))
 
     # free spares and their places (lower left corners, dbu)
+    # a spare is free while its tied inputs are on a tie net and its output
+    # drives nothing
+    ties = [(name, pins.get("L")) for name, (master, pins) in layout.cells.items()
+            if name.startswith("spare_") and master == tie_master]
+    tie_nets = {net for _, net in ties}
+    loads = Counter(net for _, pins in layout.cells.values() for pin, net in pins.items())
     free = defaultdict(list)
-    ties = []
     for name, (master, pins) in layout.cells.items():
-        if not name.startswith("spare_"):
+        if not name.startswith("spare_") or master == tie_master:
             continue
-        if master == tie_master:
-            ties.append((name, pins.get("L")))
-            continue
-        free[master].append(name)
+        directions = layout.masters[master]["pins"]
+        tied = all(pins.get(pin) in tie_nets for pin, direction in directions.items()
+                   if direction == "input" and pin not in ("CLK", "SE", "SI"))
+        if master == flop_master:
+            open_output = True
+        else:
+            open_output = all(pins.get(pin) is None or loads[pins[pin]] <= 1
+                              for pin, direction in directions.items() if direction == "output")
+        if tied and open_output:
+            free[master].append(name)
     place = {name: layout.places[name][:2] for name in layout.cells}
     for master in spare_masters + [flop_master]:
         if master not in free:
