@@ -4,7 +4,9 @@ Design review
 Each finding below is a concrete case worked through the implementation plan,
 with the change that was made to the plan. R11 and R12 are two further cases on
 the plan's drain and block-boundary rules. R13 to R17 come from the first
-routed layout, and E1 to E3 from the review of the ECO revision's change. Bench runs are those of the
+routed layout, and E1 to E3 from the review of the ECO revision's change.
+S1 to S10 come from an independent review of the spare cells and the
+metal-only ECO of release 1.1. Bench runs are those of the
 testbench (tb/spmm_tb.sv). Flow results are recorded in ``runs/``.
 
 .. list-table::
@@ -245,4 +247,94 @@ testbench (tb/spmm_tb.sv). Flow results are recorded in ``runs/``.
        rows needs.
      - No test of its own; a correction of the text to the RTL that every
        bench run uses
-
+   * - S1
+     - Spare flops made dont_touch in the spare stage, before the scan
+       stitch: the stitch then connects their SI pins and placement stops on
+       ODB-0369. Made dont_touch after the stitch instead, placement repair
+       could not buffer the hop into their SI (RSZ-3006), and left free as
+       SDFHx1 they were sized up for their long scan hops, after which the
+       FIRM cells overlapped their neighbours (DPL-0033).
+     - high
+     - Spare flops are FIRM but not dont_touch, and they are SDFHx4, the
+       largest scan flop, so that no repair sizes one up. Gates and tie cells
+       stay dont_touch.
+     - make spare-check in CI (placed database) and make spares on each
+       level's final database, which compares every spare's master, place
+       and orientation with the placed database
+   * - S2
+     - A spare flop on a gated clock leaf. Handled: before the tree its
+       clock pin is on the clk port's net, the tree builder builds below each
+       existing net, and the clock split and balance copy or insert buffers
+       on the same branch, so no pin moves behind a clock gate.
+     - none
+     - none
+     - make spares on each level's final database: every spare flop's clock
+       must reach clk through buffers only; frozen clock_tree in the ECO
+       sign-off
+   * - S3
+     - A used spare gate with fewer pins used than it has, or a pin that the
+       mapping ties to a constant. Each gate goes to a spare of its own
+       master, so no pin floats, but a pin written as a constant was dropped
+       and stayed tied low.
+     - low
+     - scripts/eco_spares.py fails unless every pin of a mapped gate is
+       named with a net, and scripts/check_spares.py fails on a used gate
+       with an input still on a tie net.
+     - make spares LEVEL=spmm_eco; equiv of spmm_eco
+   * - S4
+     - The retired cell. A gate's inputs go to the nearest tie net and its
+       output is left open. A retired flop would lose its clock leaf and
+       break its scan chain.
+     - low
+     - scripts/eco_spares.py refuses to retire a flop or clock gate.
+     - make spares LEVEL=spmm_eco (--retired: every input tied, no load on
+       the output)
+   * - S5
+     - Scan shift through a used spare flop. Handled: only D is rewired, SI,
+       SE, CLK and the hop from QN stay, so the base's chain report stays
+       true. QN now also drives the new logic.
+     - none
+     - none
+     - make scan-shift LEVEL=spmm_eco; sign-off slew and timing of
+       spmm_eco
+   * - S6
+     - Hold on a long wire to a spare. The mapping minimizes wire, but no
+       limit applies; in a trial 14 of 68 used spares had over 40 um of net,
+       and the shortest new paths join spare flops in two islands through two
+       gates, thin at FF.
+     - medium
+     - The stage reports setup and hold before and after the route; a miss
+       is mended by another spare, the layers or a spare buffer, never a new
+       cell or a threshold-voltage swap.
+     - setup and hold of spmm_eco at every corner in sign-off
+   * - S7
+     - The removed cell's output, and outputs that the mapping joins to
+       another net (assign statements from Yosys). No spare drives such a
+       net, so its base loads would be left undriven.
+     - medium
+     - The base loads of a joined output move to the net it stands for, and
+       scripts/eco_apply.tcl fails on a changed net with loads and not
+       exactly one driver.
+     - FLW-987 in the ECO stage; equiv of spmm_eco
+   * - S8
+     - Cells added after placement (tree, repair and hold buffers) are not in
+       the plan's choice of islands; about 6% of the free row area, in the
+       north-east and south-east corners, lies over 40 um from every island.
+     - low
+     - The check runs on the final database too, so a late cell there fails
+       the sign-off of its level.
+     - make spares on each level's final database
+   * - S9
+     - A spare used twice, or spread spares spent without notice.
+     - low
+     - A spare is free only while its inputs are tied and its output drives
+       nothing, and the stage reports spares used outside the cluster.
+     - the summary of scripts/eco_spares.py (eco_spares.json)
+   * - S10
+     - A new flop behind a clock gate or on reg_clk would be mapped onto an
+       ungated clk spare and load every cycle. Not the case for the
+       denied-fill count, which is ungated.
+     - low
+     - none for this revision; a later ECO with a gated register needs a
+       spare of its own behind that gate.
+     - equiv of spmm_eco, which proves clock gates as enables

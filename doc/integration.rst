@@ -226,7 +226,7 @@ Pins
        reg_clk, reg_rst_n
 
 Each signal pin is a 0.024 by 0.192 um shape at the block's edge. The outline
-is 205.146 by 266.49 um. Signals route on M2 to M7 inside the block. M8 and M9
+is 205.362 by 266.76 um. Signals route on M2 to M7 inside the block. M8 and M9
 carry only the block's power, and the M9 straps are its supply pins.
 
 
@@ -313,29 +313,66 @@ power grid script of the flow as follows.
      - Vertical straps, the supply pins
 
 The macros have grids of their own on M5 and M6 down to their M4 power pins.
-The abstract gives 19 VDD and 19 VSS straps on M9, each 1.6 um wide and
-running from y = 1.071 to 265.419 um. The first VDD strap starts at x = 8.38
+The abstract gives 19 VDD and 19 VSS straps on M9, each 1.6 um wide,
+running from y = 1.071 um to 266.48 um (VDD) and 265.689 um (VSS). The first VDD strap starts at x = 8.38
 um and the first VSS strap at x = 2.98 um, and each repeats every 10.8 um. The
 chip feeds the block through these straps only.
 
-The estimate is 28 mW for the macros and about 40 mW for the logic. The
-block's own static drop is limited to 3% of the supply on each rail, counted
-from the M9 straps, and the chip's share of the drop comes on top of it.
+The block draws 97.3 mW on the sign-off workload (the bench's workload run,
+func mode, TT, activity from a simulation without cell delays), measured by
+the sign-off of the release 1.1 base revision (runs/spares_first.rst). The
+chip's budget takes this figure 64 times. Its parts:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 15 35
+
+   * - Part
+     - mW
+     - Rests on
+   * - Macros, clock-pin energy and other internal power of the fakeram
+       Liberty
+     - 41.3
+     - the fakeram models: 1.345 pJ on every clk edge, rising and falling,
+       whether the macro is enabled or not
+   * - Macros, switching of their pins and leakage
+     - 3.1
+     - the fakeram models (2.3 mW of it leakage)
+   * - Macros, the specification's per-macro power (2.0 mW for each
+       256x128, 1.2 mW for each 256x64), added by the sign-off
+     - 28.0
+     - the specification's figures
+   * - Logic: clock tree (buffers and clock gates)
+     - 7.0
+     - ASAP7 Liberty and extracted wires
+   * - Logic: flip-flops, their clock pins included
+     - 6.2
+     - ASAP7 Liberty and extracted wires
+   * - Logic: gates
+     - 11.8
+     - ASAP7 Liberty and extracted wires
+
+The macros take 72.3 mW and the logic 25.0 mW; leakage is 2.5 mW of the
+total, nearly all of it in the macros. The plan's estimate before layout was
+28 mW for the macros and about 40 mW for the logic. The macro part rests on
+the typical-only fakeram views and is an estimate. The block's own static
+drop is limited to 3% of the supply on each rail, counted from the M9
+straps, and the chip's share of the drop comes on top of it.
 
 
 Revisions
 ---------
 
 The ECO revision (spmm_eco) adds a 5-bit count of consecutive denied fill
-writes to the bank-select logic between the x banks. Its macros, pins and
-clock tree are frozen and it changes no port, so the ports, the pin shapes and
-the outline are the same in both revisions. Its netlist, SPEF and timing views
-are its own, because the added and moved cells change paths and loads near the
-bank select. The views of a revision are used only with that revision's GDS
-and netlist, and the library names (spmm_base_SS, spmm_eco_SS) tell them
-apart. The ECO views are built with ``make handoff FLOW_VARIANT=eco`` from the
-ECO's final database (runs/eco_first.rst). Built from the databases of
-route_third and eco_first, the figures of the hand-off summary table of the
-two revisions differ by at most 0.23 ps (the fill inputs' hold at SS, 293.80
-ps in the base and 294.03 ps in the ECO revision) and the clk pin
-capacitance by 0.01 fF; the reg_clk figures are equal.
+writes to the bank-select logic between the x banks. From release 1.1 it is a
+metal-only change on the base: the base carries spare cells, the change uses
+some of them and rewires its pins, and no cell is added, moved, resized or
+removed, so the base layers (every cell and its place, fill included), the
+macros, the pins, the clock tree and the outline are the same in both
+revisions. The masks below the first metal of the base therefore serve the
+ECO revision too. Its netlist, SPEF and timing views are its own, because
+the used spares and the rerouted nets change paths and loads near the bank
+select. The views of a revision are used only with that revision's GDS and
+netlist, and the library names (spmm_base_SS, spmm_eco_SS) tell them apart.
+The ECO views are built with ``make handoff FLOW_VARIANT=eco`` from the ECO's
+final database.

@@ -27,3 +27,8 @@ eco_layout,,,,0,0,,eco,141164d,incremental detailed route with the tree's non-de
 signoff,0.017,0.000,0.003,0,0,,eco,141164d,make signoff-level LEVEL=spmm_eco SIGNOFF_FLAGS=--record at -j 8; SIGNOFF PASS 29 passed (frozen included); own scripts 6 of 6 pass; eco_first.rst
 release,0.017,0.000,0.002,0,0,,base,01782ae,signoff run signoff/spmm.toml --release -j 7: SIGNOFF PASS 29 passed; record 18 of 18; doc/release.rst
 release,0.017,0.000,0.003,0,0,,eco,01782ae,signoff run signoff/spmm_eco.toml --release -j 7: SIGNOFF PASS 30 passed; record 19 of 19; doc/release.rst
+place,0.040,0.000,,,,,base,5594a82,spare islands after global placement: 36 islands and 732 spare cells (SDFHx4 flops); three earlier placements stopped (ODB-0369; RSZ-3006; DPL-0033 after repair sized SDFHx1 spares up); ideal clocks; spares_first.rst
+cts,0.001,0.000,0.009,,,,base,5594a82,clock split and balance (1418 delay buffers); 44 spare flops on ungated leaves; placement parasitics; spares_first.rst
+global_route,,,,0,,,base,5594a82,0 overflow; spares_first.rst
+route,,,,0,0,,base,5594a82,110 min detailed route at 34 GB: 27054 3962 2893 101 8 0 violations; hold swap found nothing to swap; spares_first.rst
+signoff,0.023,0.000,0.002,0,0,,base,8c2b710,make signoff-level LEVEL=spmm SIGNOFF_FLAGS=--record at -j 8 (26 min): SIGNOFF PASS 28 passed; own scripts 7 of 7 pass (spares included); spares_first.rst

@@ -1,20 +1,20 @@
 name,figure,value
 spmm,bench_cycles,35941
 spmm,bench_nnz_per_kcycle,966
-spmm,cell_area_um2,10230.6
+spmm,cell_area_um2,10352
 spmm,core_area_um2,53767.2
 spmm,die_area_um2,54782.4
 spmm,die_aspect,1.29897
 spmm,excepted_endpoints,300
 spmm,exceptions,20
-spmm,hold_slack_ns,0.001931
+spmm,hold_slack_ns,0.002452
 spmm,max_delays_ns,1.176
 spmm,period_ns,1.176
-spmm,power_mw,96.7736
-spmm,setup_slack_ns,0.01684
+spmm,power_mw,97.279
+spmm,setup_slack_ns,0.023227
 spmm,synth_cells,74369
-spmm,timed_endpoints,36606
-spmm,wire_length_um,500958
+spmm,timed_endpoints,36694
+spmm,wire_length_um,501955
 spmm_eco,bench_cycles,35941
 spmm_eco,bench_nnz_per_kcycle,966
 spmm_eco,cell_area_um2,10236
