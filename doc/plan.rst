@@ -755,7 +755,11 @@ wires to spares are to be fixed by the choice of spare, the layers or spare
 buffers, never by new cells; the threshold-voltage swap of the base flow is
 not used, since implants are base layers.
 
-In release 1.0 the stage added the patch's cells instead: in its first
+On the base of release 1.1 (runs/eco_metal.rst) the patch mapped onto 51
+spare gates and 5 spare flops, all in the cluster, one cell was retired, 93
+nets were touched and routed again with 0 violations, and no instance was
+added, removed, resized or moved. In release 1.0 the stage added the patch's
+cells instead: in its first
 complete run (runs/eco_first.rst) the patch added 40 cells and removed 1, the
 flops went on clknet_leaf_12_clk_regs 3.1 um away and into chain 4, and the
 route ended with 0 violations.

@@ -32,3 +32,5 @@ cts,0.001,0.000,0.009,,,,base,5594a82,clock split and balance (1418 delay buffer
 global_route,,,,0,,,base,5594a82,0 overflow; spares_first.rst
 route,,,,0,0,,base,5594a82,110 min detailed route at 34 GB: 27054 3962 2893 101 8 0 violations; hold swap found nothing to swap; spares_first.rst
 signoff,0.023,0.000,0.002,0,0,,base,8c2b710,make signoff-level LEVEL=spmm SIGNOFF_FLAGS=--record at -j 8 (26 min): SIGNOFF PASS 28 passed; own scripts 7 of 7 pass (spares included); spares_first.rst
+eco_layout,,,,0,0,,eco,8c2b710,metal-only: patch mapped onto 56 spares (51 gates and 5 flops) and 1 cell retired; 93 nets touched; detailed route 87 0 violations in 23 min at 35.7 GB; 0 instances disturbed; fill unchanged; eco_metal.rst
+signoff,0.023,0.000,0.003,0,0,,eco,8c2b710,make signoff-level LEVEL=spmm_eco SIGNOFF_FLAGS=--record at -j 8: SIGNOFF PASS 29 passed (frozen with base_layers and placement: 0 changes; nets_rerouted 380); own scripts 7 of 7 pass; eco_metal.rst

@@ -11,11 +11,13 @@ port at the end of the block. A two-macro FIFO takes the matrix stream, and a
 register port on its own clock gives status, error flags and counters. The
 block is implemented flat in ASAP7 at 850 MHz with 18 fakeram macros.
 
-![routed layout, cells coloured by unit](runs/img/route_third.png)
+![routed layout, cells coloured by unit](runs/img/spares_first.png)
 
-The layout picture shows the bands from north to south (FIFO macros and the
-stream units, the x row of eight banks, the FMA band with one column for each
-lane, the y row, the register port) with the standard cells coloured by unit.
+The layout picture (base revision of release 1.1, runs/spares_first.rst)
+shows the bands from north to south (FIFO macros and the stream units, the x
+row of eight banks, the FMA band with one column for each lane, the y row,
+the register port) with the standard cells coloured by unit and the spare
+islands ringed in black.
 
 The specification is in doc/ (interface.rst: everything seen at the ports and
 registers, for both revisions; plan.rst: the implementation, floorplan,
@@ -23,59 +25,69 @@ clocking and budgets; design_review.rst: the review findings and what covers
 each; integration.rst: the hand-off views for the chip; release.rst: the
 release notes).
 
-**The base revision is signed off.** `make signoff-level LEVEL=spmm` on the
-third routed run's final database (flow on commit e3d41dd, sign-off run from
-commit fbb676b) gave SIGNOFF PASS with 28 checks passing and the project's
-own scripts passing, and wrote runs/signoff.csv (runs/route_third.rst).
+**Release 1.1 is in progress: spare cells in the base revision and the ECO
+as a metal-only change.** The base revision with 36 spare islands (732 spare
+cells) is signed off: `make signoff-level LEVEL=spmm` on its final database
+(flow on commit 5594a82, sign-off from commit 8c2b710) gave SIGNOFF PASS with
+28 checks passing and the project's own scripts, the spare check among them,
+passing (runs/spares_first.rst). The ECO revision as a metal-only change on those spares is signed off too:
+its layout stage used 56 spares and retired 1 cell, with 0 instances added,
+removed, resized or moved, and `make signoff-level LEVEL=spmm_eco` gave
+SIGNOFF PASS with 29 checks passing, the frozen base layers and placement
+among them, and the own scripts passing (runs/eco_metal.rst, commit
+8c2b710). The release itself (one
+`make signoff` from a clean checkout, four more drc draws on each level's
+final layout and `signoff run --release` at each level) has not been run.
 
-**The ECO revision is signed off.** Its layout stage (`make eco-layout`)
-patched the base revision's final database with 40 cells added and 1 removed
-and routed it incrementally with 0 violations, and
-`make signoff-level LEVEL=spmm_eco` on its final database gave SIGNOFF PASS
-with 29 checks passing (the frozen pins, outline and clock tree among them)
-and the project's own scripts passing (runs/eco_first.rst). Hand-off views
-of both revisions are built by `make handoff` (doc/integration.rst).
-
-**Release 1.0** (doc/release.rst): `signoff run --release` gave SIGNOFF PASS
-for spmm and for spmm_eco on commit 01782ae.
+**Release 1.0** (doc/release.rst, tag v1.0): `signoff run --release` gave
+SIGNOFF PASS for spmm and for spmm_eco on commit 01782ae. Its base revision
+has no spare cells, and its ECO revision adds 40 cells and removes 1
+(runs/route_third.rst, runs/eco_first.rst).
 
 ## Targets and results
 
-Base revision figures come from the flow on commit e3d41dd at FMA_DEPTH 4
-(runs/route_third.rst), from the SIGNOFF PASS run on its final database
-(from commit fbb676b), and from the project's own scripts on the same
-database. ECO revision figures come from `make eco-bench`, the ECO layout
-stage on commit 141164d (runs/eco_first.rst) and the SIGNOFF PASS run on its
-final database, from the same commit. The fakeram timing views are typical
-only, so every path that touches a macro is an estimate.
+Release 1.0's base figures come from the flow on commit e3d41dd at
+FMA_DEPTH 4 (runs/route_third.rst), from the SIGNOFF PASS run on its final
+database (from commit fbb676b), and from the project's own scripts on the
+same database; its ECO figures from `make eco-bench`, the ECO layout stage on
+commit 141164d (runs/eco_first.rst) and the SIGNOFF PASS run on its final
+database, from the same commit. Release 1.1's base figures come from the
+flow on commit 5594a82 and the SIGNOFF PASS run with the own scripts from
+commit 8c2b710 on its final database (runs/spares_first.rst); its ECO figures from the ECO layout stage and the SIGNOFF PASS run with the
+own scripts on commit 8c2b710 (runs/eco_metal.rst); `make eco-bench` was not
+run again for 1.1, since eco/rtl.patch, eco/tb.patch and rtl/ are unchanged
+since 1.0.
+The fakeram timing views are typical only, so every path that touches a
+macro is an estimate.
 
-| target | specification | base (spmm) | ECO (spmm_eco) |
-|---|---|---|---|
-| function, bit exact against the model | all bench runs pass | 16 of 16 bench items on the RTL; gatesim 24 of 24 on the final netlist | every bench run passes on the ECO RTL (make eco-bench); gatesim 24 of 24 on the final netlist |
-| sustained rate, random-sparsity workload | at least 0.9 nonzeros a cycle | 0.966 (`bench_nnz_per_kcycle` 966) | 0.966 (make eco-bench) |
-| fill write after 24 denials | ECO only | not in this revision (starvation of 128 cycles shown) | fill wins after exactly 24 denials (make eco-bench) |
-| write-back within 20 cycles of the last nonzero | RTL assertion on every write-back | holds in every bench run | holds in every bench run, the stall counted |
-| coverage of lines and branches | 90% | 100% and 100% | 100% and 100% |
-| mutants caught | 85% of 30, 70% of 20 in control | 93.3% and 90% | 93.3% and 90% |
-| core clock 850 MHz at SS with OCV | setup slack not negative | +16.8 ps | +16.8 ps |
-| hold at every corner | not negative | +1.9 ps (worst over SS, TT and FF, both modes) | +2.9 ps (worst over SS, TT and FF, both modes) |
-| register port 200 MHz, scan shift 100 MHz | setup and hold met | met (shift mode +1.9 ps hold at SS) | met (shift mode +2.9 ps hold at SS) |
-| clock-pin slew | 60 ps at TT | met, worst 36.2 ps | met, worst 36.2 ps |
-| slew, capacitance | Liberty limits | met | met |
-| netlist against RTL, equivalence | signoff rtl, equiv | pass | pass (against the patched RTL) |
-| crossings, structure, constraints | signoff | pass | pass |
-| DRC, LVS, routing | clean | 0 router violations; DRC (the tool's sample of 114 of 567 windows) and LVS pass (no antenna rules in the kit) | 0 router violations; DRC (the same sample) and LVS pass |
-| static IR drop | at most 3% per rail | 0.44% (VDD) and 0.45% (VSS) | 0.44% (VDD) and 0.45% (VSS) |
-| outline | die 54,100 to 55,250 um2, 1.25 to 1.35 | 54,782 um2, 1.299 (205.362 x 266.76 um) | same outline (frozen) |
-| disturbed instances | ECO only, at most 250 | not applicable | 41 (40 added, 1 removed, 0 resized, 0 moved); pins, outline and clock tree unchanged (signoff frozen) |
-| Vt mix | SLVT at most 28% of cells | 14.09% of 78,518 logic cells | 14.10% of 78,557 logic cells |
-| starting utilization | 52% | 51.9% at the start, 53.4% routed | 52.0% at the start, 53.4% routed |
-| west-edge pin order | matrix, fill, result, LSB first from the north | 423 of 423 pins in order | 423 of 423 pins in order |
-| scan | 8 clk chains and 1 reg_clk chain shift | 9 chains, 8,077 flops shift on the final netlist | 9 chains, 8,082 flops shift on the final netlist |
-| control outputs after reset | never unknown (four-state) | none unknown | none unknown |
-| logic cells (synthesized) | about 50,000 planned, corrected to 69,199 | 69,136 without buffers, 74,369 with them (signoff size; limit 100,000) | 69,263 without buffers, 74,488 with them |
-| clock skew on clk (plan target) | 50 ps at SS, 30 ps at FF | 75.9 ps and 53.7 ps (open) | 75.9 ps and 53.7 ps (open) |
-| power, workload | none set | 96.8 mW | 96.8 mW |
+| target | specification | 1.0 base (spmm) | 1.0 ECO (spmm_eco) | 1.1 base (spmm) | 1.1 ECO (spmm_eco) |
+|---|---|---|---|---|---|
+| function, bit exact against the model | all bench runs pass | 16 of 16 bench items on the RTL; gatesim 24 of 24 on the final netlist | every bench run passes on the ECO RTL (make eco-bench); gatesim 24 of 24 on the final netlist | 16 of 16 bench items on the RTL; gatesim 24 of 24 on the final netlist | gatesim 24 of 24 on the final netlist; bench runs as in 1.0 |
+| sustained rate, random-sparsity workload | at least 0.9 nonzeros a cycle | 0.966 (`bench_nnz_per_kcycle` 966) | 0.966 (make eco-bench) | 0.966 (`bench_nnz_per_kcycle` 966) | 0.966 (`bench_nnz_per_kcycle` 966 in sign-off) |
+| fill write after 24 denials | ECO only | not in this revision (starvation of 128 cycles shown) | fill wins after exactly 24 denials (make eco-bench) | not in this revision | as in 1.0 (RTL and bench unchanged) |
+| write-back within 20 cycles of the last nonzero | RTL assertion on every write-back | holds in every bench run | holds in every bench run, the stall counted | holds in every bench run | holds in every sign-off bench run |
+| coverage of lines and branches | 90% | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% |
+| mutants caught | 85% of 30, 70% of 20 in control | 93.3% and 90% | 93.3% and 90% | 93.3% and 90% | 93.3% and 90% |
+| core clock 850 MHz at SS with OCV | setup slack not negative | +16.8 ps | +16.8 ps | +23.2 ps | +23.2 ps |
+| hold at every corner | not negative | +1.9 ps (worst over SS, TT and FF, both modes) | +2.9 ps (worst over SS, TT and FF, both modes) | +2.5 ps (FF; worst over SS, TT and FF, both modes) | +2.6 ps (worst over SS, TT and FF, both modes) |
+| register port 200 MHz, scan shift 100 MHz | setup and hold met | met (shift mode +1.9 ps hold at SS) | met (shift mode +2.9 ps hold at SS) | met (shift mode +2.5 ps hold at FF) | met |
+| clock-pin slew | 60 ps at TT | met, worst 36.2 ps | met, worst 36.2 ps | met, worst 34.1 ps | met, worst 34.1 ps |
+| slew, capacitance | Liberty limits | met | met | met | met |
+| netlist against RTL, equivalence | signoff rtl, equiv | pass | pass (against the patched RTL) | pass | pass (against the patched RTL) |
+| crossings, structure, constraints | signoff | pass | pass | pass | pass |
+| DRC, LVS, routing | clean | 0 router violations; DRC (the tool's sample of 114 of 567 windows) and LVS pass (no antenna rules in the kit) | 0 router violations; DRC (the same sample) and LVS pass | 0 router violations; DRC (114 of 567 windows) and LVS pass | 0 router violations; DRC (the same sample) and LVS pass |
+| static IR drop | at most 3% per rail | 0.44% (VDD) and 0.45% (VSS) | 0.44% (VDD) and 0.45% (VSS) | 0.44% (VDD) and 0.38% (VSS) | 0.44% (VDD) |
+| outline | die 54,100 to 55,250 um2, 1.25 to 1.35 | 54,782 um2, 1.299 (205.362 x 266.76 um) | same outline (frozen) | 54,782 um2, 1.299 (205.362 x 266.76 um), as in 1.0 | same outline (frozen) |
+| disturbed instances | ECO only, at most 250 | not applicable | 41 (40 added, 1 removed, 0 resized, 0 moved); pins, outline and clock tree unchanged (signoff frozen) | not applicable | 0 (0 added, 0 removed, 0 resized, 0 moved); base layers, placement, pins, outline and clock tree unchanged (signoff frozen); 380 nets rerouted |
+| Vt mix | SLVT at most 28% of cells | 14.09% of 78,518 logic cells | 14.10% of 78,557 logic cells | 13.89% of 79,617 logic cells | 13.89% of 79,617 logic cells |
+| starting utilization | 52% | 51.9% at the start, 53.4% routed | 52.0% at the start, 53.4% routed | 51.9% at the start, 53.7% routed | as the base (no cell changed) |
+| west-edge pin order | matrix, fill, result, LSB first from the north | 423 of 423 pins in order | 423 of 423 pins in order | 423 of 423 pins in order | 423 of 423 pins in order |
+| scan | 8 clk chains and 1 reg_clk chain shift | 9 chains, 8,077 flops shift on the final netlist | 9 chains, 8,082 flops shift on the final netlist | 9 chains, 8,121 flops (44 of them spares) shift on the final netlist | 9 chains, 8,121 flops shift on the final netlist, the 5 used spare flops included |
+| control outputs after reset | never unknown (four-state) | none unknown | none unknown | none unknown | none unknown |
+| logic cells (synthesized) | about 50,000 planned, corrected to 69,199 | 69,136 without buffers, 74,369 with them (signoff size; limit 100,000) | 69,263 without buffers, 74,488 with them | 69,136 without buffers, 74,369 with them | 69,263 without buffers, 74,488 with them |
+| clock skew on clk (plan target) | 50 ps at SS, 30 ps at FF | 75.9 ps and 53.7 ps (open) | 75.9 ps and 53.7 ps (open) | 93.0 ps and 63.3 ps (open) | 93.0 ps at SS (open) |
+| power, workload | none set | 96.8 mW | 96.8 mW | 97.3 mW | 97.3 mW |
+| spare cells | base: an island within 40 um of every cell, at most 2% of the logic cells; ECO cluster at least twice each mapped kind and 10 scan flops | none | none | 36 islands, 732 cells (0.93% of 78,881 other logic cells), farthest cell 37.2 um; cluster 56 INV, 40 NOR2, 32 NAND2 and 12 each of AOI21, OAI21 and scan flops against the mapping's 16, 14, 10, 2, 5 and 5 | 56 used (51 gates, 5 flops), all in the cluster; 1 cell retired; check_spares PASS against the placed base |
 
 ## What is closed and what is open
 
@@ -94,12 +106,25 @@ specification, patches, bench runs and layout stage.
 RTL freeze: the RTL is frozen at commit 7a219d8; the files in rtl/ have not
 changed since. The ECO revision changes it only through eco/rtl.patch.
 
-Closed: SIGNOFF PASS of the base revision (runs/route_third.rst) and of the
-ECO revision (runs/eco_first.rst), and the hand-off views of both. Open, each
-a row of signoff/pending with its figure and cause: the plan's clock skew
-target (75.9 ps at SS against 50, after three attempts), two mutants and the
-counter ranges that no bench reaches. The post-route repair stage with
-incremental routing (`make route_fix`) is not on the way to `make final`.
+Closed in 1.0: SIGNOFF PASS of the base revision (runs/route_third.rst) and
+of the ECO revision (runs/eco_first.rst), and the hand-off views of both.
+
+Release 1.1, closed: the spare stage and its check (`make spare-check` in CI,
+`make spares` among the own scripts), the ECO stage as a metal-only change
+on the spares, the design review of both (S1 to S10), and SIGNOFF PASS of
+the base revision with spares (runs/spares_first.rst). SIGNOFF PASS of the ECO revision as a metal-only change on the spares
+(runs/eco_metal.rst).
+
+Release 1.1, open: the release runs (one `make signoff` from a
+clean checkout, four more drc draws with `--seed` on each level's final
+layout, `signoff run --release` at each level), the hand-off views of both
+1.1 revisions, and the release note.
+
+Open, each a row of signoff/pending with its figure and cause: the plan's
+clock skew target (best 75.9 ps at SS against 50, in 1.0, after three
+attempts; 93.0 ps on the 1.1 base), four mutant survivors and the counter
+ranges that no bench reaches. The post-route repair stage with incremental
+routing (`make route_fix`) is not on the way to `make final`.
 
 ## Tools
 
@@ -116,7 +141,7 @@ The test command, which CI runs through `.ci/run`:
 
 It runs `signoff run signoff/spmm.toml --only lock,design,bench,coverage,mutants`,
 the flow through placement with the flow checks, `signoff run --early` on the
-placed database, and the floorplan and scan check. Other targets:
+placed database, the floorplan and scan check, and the spare check. Other targets:
 
 | target | what it does |
 |---|---|
@@ -125,13 +150,14 @@ placed database, and the floorplan and scan check. Other targets:
 | `make unit` | the unit benches of the FIFO, decoder, x store, register port, issue, y store and FMA array |
 | `make synth`, `make floorplan`, `make place` | flow stages into build/flow, a database after each |
 | `make cts`, `make global_route`, `make route`, `make hold_swap`, `make final` | clock tree, routing, the hold swaps on the routed layout, fill, final report and GDS |
-| `make signoff` | the flow to GDS for both revisions, then for each level the whole `signoff run` and the project's own scripts (scan shift, four-state, pin order, Vt mix, utilization, clock report); about 3.5 hours on 8 threads (from the stage logs of route_third and eco_first: base flow 2.2 hours, ECO synthesis and layout 40 minutes, the two sign-offs 20 and 22 minutes); a detailed route peaks at 33 GB |
+| `make spare-check` | the spare check on the placed database (also in CI) |
+| `make signoff` | the flow to GDS for both revisions, then for each level the whole `signoff run` and the project's own scripts (scan shift, four-state, pin order, Vt mix, utilization, clock report, spares); about 4.4 hours on 8 threads (from the runs of release 1.1: synthesis to placement 22 minutes, clock tree to GDS 2.4 hours with a 110-minute detailed route, ECO synthesis 5 minutes and layout 43 minutes, the two sign-offs 26 and 25 minutes); a detailed route peaks at 35 GB |
 | `make signoff-level LEVEL=spmm_eco` | sign-off and own scripts of one level on its existing final database |
 | `make cell-counts` | synthesis at FMA_DEPTH 4, 5 and 6 with cell counts by unit |
 | `make handoff` | GDS, netlists, LEF abstract, SPEF and Liberty views at SS, TT and FF, SDC of each mode, into build/handoff |
 | `make picture` | the layout with cells coloured by unit |
 | `make eco-rtl`, `make eco-bench` | the ECO revision's patched copy, and its bench runs with the starvation run on both revisions |
-| `make eco-layout` | the ECO revision's synthesis and its layout stage on the base revision's final database, into build/flow/results/asap7/spmm/eco |
+| `make eco-layout` | the ECO revision's synthesis and its layout stage on the base revision's final database (the patch mapped onto spare cells, a metal-only change), into build/flow/results/asap7/spmm/eco |
 
 A stage is redone when the content of its inputs changes, not their dates.
 build/ is a link to a folder outside the checkout.
@@ -146,7 +172,7 @@ build/ is a link to a folder outside the checkout.
 | tests/ | cases/ (generated test inputs and expected results), unit/ (unit benches), fourstate/ (reset simulation), scan/ (cut-chain test of the scan script) |
 | constraints/ | func.sdc and shift.sdc |
 | flow/ | ORFS configuration, floorplan generator, pin file, grid and hooks |
-| scripts/ | flow checks, pin, floorplan, Vt and utilization checks, scan-shift simulation, clock report, IR estimate, cell counts |
+| scripts/ | flow checks, pin, floorplan, Vt, utilization and spare checks, the spare plan, scan-shift simulation, clock report, IR estimate, cell counts |
 | signoff/ | sign-off configuration, the specification's limits and the pending list |
 | eco/ | the ECO revision: RTL and bench patches, and make fragments for its bench and its layout stage (eco/stage.mk with scripts/eco_* and flow/eco_route.tcl) |
 | runs/ | the table of runs and a record of each run that decided something, and signoff.csv, the recorded sign-off figures |
