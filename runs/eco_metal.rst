@@ -87,5 +87,13 @@ the spare check against the base's placed database::
    spares: free flops 39, free gates 557, retired 1, used flops 5, used gates 51
    check_spares: PASS (0 problems)
 
+``make eco-bench`` on the same commit passed every run on the ECO RTL, with
+the workload at 966 nonzeros per 1,000 cycles and, in the starvation run,
+the fill waiting at most 24 cycles on the ECO revision (128 waits of 24)
+against 128 cycles on the base RTL::
+
+   starve: eco revision, FILL_WAIT_COUNT 3100, longest fill wait 24 cycles, 128 waits of 24
+   starve: base revision, FILL_WAIT_COUNT 3978, longest fill wait 128 cycles, 0 waits of 24
+
 .. image:: img/eco_metal.png
    :width: 410

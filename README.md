@@ -54,17 +54,18 @@ commit 141164d (runs/eco_first.rst) and the SIGNOFF PASS run on its final
 database, from the same commit. Release 1.1's base figures come from the
 flow on commit 5594a82 and the SIGNOFF PASS run with the own scripts from
 commit 8c2b710 on its final database (runs/spares_first.rst); its ECO figures from the ECO layout stage and the SIGNOFF PASS run with the
-own scripts on commit 8c2b710 (runs/eco_metal.rst); `make eco-bench` was not
-run again for 1.1, since eco/rtl.patch, eco/tb.patch and rtl/ are unchanged
-since 1.0.
+own scripts on commit 8c2b710 (runs/eco_metal.rst), and `make eco-bench`
+on the same commit (every run passes on the ECO RTL; workload 966 nonzeros
+per 1,000 cycles; the fill waits at most 24 cycles on the ECO revision and
+128 on the base).
 The fakeram timing views are typical only, so every path that touches a
 macro is an estimate.
 
 | target | specification | 1.0 base (spmm) | 1.0 ECO (spmm_eco) | 1.1 base (spmm) | 1.1 ECO (spmm_eco) |
 |---|---|---|---|---|---|
-| function, bit exact against the model | all bench runs pass | 16 of 16 bench items on the RTL; gatesim 24 of 24 on the final netlist | every bench run passes on the ECO RTL (make eco-bench); gatesim 24 of 24 on the final netlist | 16 of 16 bench items on the RTL; gatesim 24 of 24 on the final netlist | gatesim 24 of 24 on the final netlist; bench runs as in 1.0 |
-| sustained rate, random-sparsity workload | at least 0.9 nonzeros a cycle | 0.966 (`bench_nnz_per_kcycle` 966) | 0.966 (make eco-bench) | 0.966 (`bench_nnz_per_kcycle` 966) | 0.966 (`bench_nnz_per_kcycle` 966 in sign-off) |
-| fill write after 24 denials | ECO only | not in this revision (starvation of 128 cycles shown) | fill wins after exactly 24 denials (make eco-bench) | not in this revision | as in 1.0 (RTL and bench unchanged) |
+| function, bit exact against the model | all bench runs pass | 16 of 16 bench items on the RTL; gatesim 24 of 24 on the final netlist | every bench run passes on the ECO RTL (make eco-bench); gatesim 24 of 24 on the final netlist | 16 of 16 bench items on the RTL; gatesim 24 of 24 on the final netlist | every bench run passes on the ECO RTL (make eco-bench); gatesim 24 of 24 on the final netlist |
+| sustained rate, random-sparsity workload | at least 0.9 nonzeros a cycle | 0.966 (`bench_nnz_per_kcycle` 966) | 0.966 (make eco-bench) | 0.966 (`bench_nnz_per_kcycle` 966) | 0.966 (make eco-bench and sign-off) |
+| fill write after 24 denials | ECO only | not in this revision (starvation of 128 cycles shown) | fill wins after exactly 24 denials (make eco-bench) | not in this revision | fill wins after exactly 24 denials (make eco-bench) |
 | write-back within 20 cycles of the last nonzero | RTL assertion on every write-back | holds in every bench run | holds in every bench run, the stall counted | holds in every bench run | holds in every sign-off bench run |
 | coverage of lines and branches | 90% | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% |
 | mutants caught | 85% of 30, 70% of 20 in control | 93.3% and 90% | 93.3% and 90% | 93.3% and 90% | 93.3% and 90% |
