@@ -6,7 +6,8 @@ with the change that was made to the plan. R11 and R12 are two further cases on
 the plan's drain and block-boundary rules. R13 to R17 come from the first
 routed layout, and E1 to E3 from the review of the ECO revision's change.
 S1 to S10 come from an independent review of the spare cells and the
-metal-only ECO of release 1.1. Bench runs are those of the
+metal-only ECO of release 1.1, and S11 from the hand-off views of its ECO
+revision. Bench runs are those of the
 testbench (tb/spmm_tb.sv). Flow results are recorded in ``runs/``.
 
 .. list-table::
@@ -338,3 +339,15 @@ testbench (tb/spmm_tb.sv). Flow results are recorded in ``runs/``.
      - none for this revision; a later ECO with a gated register needs a
        spare of its own behind that gate.
      - equiv of spmm_eco, which proves clock gates as enables
+   * - S11
+     - A spare tie cell whose every tied input the ECO takes keeps an output
+       net with the driver alone. In the ECO of 1.1 that is
+       spare_c0_tielo_2; the extractor writes no parasitics for the net and
+       ``make handoff FLOW_VARIANT=eco`` failed on the driver.
+     - low
+     - the hand-off view script sets aside a driver whose net has no load
+       and no wire and prints it; the net stays in the netlists
+       (doc/integration.rst, Revisions).
+     - ``make handoff FLOW_VARIANT=eco`` on commit 9c446e6 (prints the one
+       driver and writes the views); the same script fails on a SPEF with
+       one loaded net removed

@@ -112,41 +112,42 @@ applies its own. Note also the following:
   scan_out has clock-to-output arcs. Scan shift has no view. It is timed on
   spmm.v and the SPEF with shift.sdc.
 
-The figures below come from ``make handoff`` on the base database of the
-third routed run (route_third, flow on commit e3d41dd), the database that
-the base revision's sign-off reads. Clock-to-output is read at 5 fF, the port
-load of the SDC, and each row gives the worst pin of the interface. The table
-is the summary that the target prints.
+The figures below come from ``make handoff`` (commit 9c446e6) on the final
+database of the release 1.1 base revision (runs/spares_first.rst), the
+database that the base revision's sign-off reads. Clock-to-output is read at
+5 fF, the port load of the SDC, and each row gives the worst pin of the
+interface. The table is the summary that the target prints.
 
 ::
 
    figure                                         spmm_base_SS  spmm_base_TT  spmm_base_FF  order
-   clk insertion, latest (ps)                           476.89        359.71        294.69  falls
-   clk insertion, earliest (ps)                         366.29        275.10        222.48  falls
-   reg_clk insertion, latest (ps)                        59.88         46.46         39.48  falls
-   clk pin capacitance (fF)                              20.29         20.65         21.21  rises
-   reg_clk pin capacitance (fF)                           5.36          5.54          5.81  rises
-   clk to yr_valid (ps)                                 614.21        447.10        353.65  falls
-   clk to m_ready (ps)                                  636.09        466.01        369.09  falls
-   m_valid setup (ps)                                   -31.07        -60.15        -73.52  falls
-   m_valid hold (ps)                                    224.25        178.97        158.49  falls
-   xf_data[0] setup (ps)                               -186.68       -165.80       -151.97  rises
-   xf_data[0] hold (ps)                                 272.74        218.15        193.24  falls
-   matrix inputs setup, worst (ps)                      -31.07        -60.15        -73.52  falls
-   matrix inputs hold, worst (ps)                       275.15        221.74        195.82  falls
-   fill inputs setup, worst (ps)                          1.53        -12.50        -19.10  falls
-   fill inputs hold, worst (ps)                         293.80        223.90        197.55  falls
-   yr_ready setup, worst (ps)                            -6.19        -32.81        -40.49  falls
-   yr_ready hold, worst (ps)                            312.02        232.37        190.12  falls
-   register port inputs setup, worst (ps)               251.38        177.39        141.15  falls
-   register port inputs hold, worst (ps)                 24.64         22.82         22.83  mixed
-   clk to m_ready, xf_ready, latest (ps)                685.96        511.85        410.33  falls
-   clk to result outputs, latest (ps)                   614.21        447.10        353.65  falls
-   reg_clk to register port outputs, latest (ps)        224.33        156.66        118.23  falls
+   clk insertion, latest (ps)                           492.16        375.44        309.20  falls
+   clk insertion, earliest (ps)                         362.39        276.37        224.82  falls
+   reg_clk insertion, latest (ps)                        60.56         47.12         40.15  falls
+   clk pin capacitance (fF)                              18.32         18.67         19.23  rises
+   reg_clk pin capacitance (fF)                           5.58          5.76          6.03  rises
+   clk to yr_valid (ps)                                 584.42        431.17        345.14  falls
+   clk to m_ready (ps)                                  646.83        472.13        376.84  falls
+   m_valid setup (ps)                                   -34.49        -60.73        -72.31  falls
+   m_valid hold (ps)                                    210.45        170.33        155.32  falls
+   xf_data[0] setup (ps)                               -172.49       -153.58       -141.13  rises
+   xf_data[0] hold (ps)                                 265.22        211.12        186.39  falls
+   matrix inputs setup, worst (ps)                      -34.49        -60.73        -72.31  falls
+   matrix inputs hold, worst (ps)                       268.01        214.58        189.50  falls
+   fill inputs setup, worst (ps)                         13.85         -1.57        -10.42  falls
+   fill inputs hold, worst (ps)                         284.54        225.07        195.70  falls
+   yr_ready setup, worst (ps)                           -31.88        -45.76        -44.51  mixed
+   yr_ready hold, worst (ps)                            277.66        211.40        174.72  falls
+   register port inputs setup, worst (ps)               258.04        185.51        150.42  falls
+   register port inputs hold, worst (ps)                 25.84         23.63         23.64  mixed
+   clk to m_ready, xf_ready, latest (ps)                676.47        509.77        414.50  falls
+   clk to result outputs, latest (ps)                   611.71        443.62        348.25  falls
+   reg_clk to register port outputs, latest (ps)        226.72        158.51        119.71  falls
 
 Delays fall from SS to FF, and the pin capacitances rise, as the ASAP7 input
-capacitances do. The clk pin capacitance is 20 fF, against 3 fF in the first
-routed run, where the port drove a BUFx10 that repair had inserted. What the
+capacitances do. The clk pin capacitance is 18 fF (20 fF in release 1.0),
+against 3 fF in the first routed run, where the port drove a BUFx10 that
+repair had inserted. What the
 port drives in this run was not read further. Setup at the pin is the data
 path and the flip-flop's setup less the insertion delay, so it moves with
 whichever of the two paths falls faster.
@@ -375,4 +376,13 @@ the used spares and the rerouted nets change paths and loads near the bank
 select. The views of a revision are used only with that revision's GDS and
 netlist, and the library names (spmm_base_SS, spmm_eco_SS) tell them apart.
 The ECO views are built with ``make handoff FLOW_VARIANT=eco`` from the ECO's
-final database.
+final database. On release 1.1 (commit 9c446e6) every figure of the ECO
+views' summary is within 0.4 ps of the base views' table above, the largest
+difference being clk to m_ready and xf_ready at SS (676.86 ps against
+676.47 ps).
+
+In the ECO revision one spare tie cell, spare_c0_tielo_2, has lost every
+input that it tied to the change, and keeps its output net with no load and
+no wire. Its netlist and power netlist carry that net; the SPEF has nothing
+for it, and the view's script sets such a driver aside, printing it, in the
+way it sets aside the clock tree's dummy loads, whose outputs have no net.
