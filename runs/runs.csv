@@ -34,3 +34,7 @@ route,,,,0,0,,base,5594a82,110 min detailed route at 34 GB: 27054 3962 2893 101 
 signoff,0.023,0.000,0.002,0,0,,base,8c2b710,make signoff-level LEVEL=spmm SIGNOFF_FLAGS=--record at -j 8 (26 min): SIGNOFF PASS 28 passed; own scripts 7 of 7 pass (spares included); spares_first.rst
 eco_layout,,,,0,0,,eco,8c2b710,metal-only: patch mapped onto 56 spares (51 gates and 5 flops) and 1 cell retired; 93 nets touched; detailed route 87 0 violations in 23 min at 35.7 GB; 0 instances disturbed; fill unchanged; eco_metal.rst
 signoff,0.023,0.000,0.003,0,0,,eco,8c2b710,make signoff-level LEVEL=spmm_eco SIGNOFF_FLAGS=--record at -j 8: SIGNOFF PASS 29 passed (frozen with base_layers and placement: 0 changes; nets_rerouted 380); own scripts 7 of 7 pass; eco_metal.rst
+release,0.023,0.000,0.002,0,0,,base,cdb888f,make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release from a clean checkout (3 h 40 min for both levels): SIGNOFF PASS 29 passed; record 18 of 18; own scripts pass (8 of 8 steps); databases equal to spares_first; release_1_1.rst
+release,0.023,0.000,0.003,0,0,,eco,cdb888f,same make signoff: SIGNOFF PASS 30 passed; record 19 of 19; frozen 0 changes; 0 instances disturbed; nets_rerouted 380; own scripts pass (8 of 8 steps); release_1_1.rst
+drc_draws,,,,,0,,base,cdb888f,signoff --only drc --seed 11 12 13 14: 4 of 4 PASS with 0 violations on 114 of 567 windows each; release_1_1.rst
+drc_draws,,,,,0,,eco,cdb888f,signoff --only drc --seed 11 12 13 14: 4 of 4 PASS with 0 violations on 114 of 567 windows each; release_1_1.rst

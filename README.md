@@ -25,19 +25,18 @@ clocking and budgets; design_review.rst: the review findings and what covers
 each; integration.rst: the hand-off views for the chip; release.rst: the
 release notes).
 
-**Release 1.1 is in progress: spare cells in the base revision and the ECO
-as a metal-only change.** The base revision with 36 spare islands (732 spare
-cells) is signed off: `make signoff-level LEVEL=spmm` on its final database
-(flow on commit 5594a82, sign-off from commit 8c2b710) gave SIGNOFF PASS with
-28 checks passing and the project's own scripts, the spare check among them,
-passing (runs/spares_first.rst). The ECO revision as a metal-only change on those spares is signed off too:
-its layout stage used 56 spares and retired 1 cell, with 0 instances added,
-removed, resized or moved, and `make signoff-level LEVEL=spmm_eco` gave
-SIGNOFF PASS with 29 checks passing, the frozen base layers and placement
-among them, and the own scripts passing (runs/eco_metal.rst, commit
-8c2b710). The release itself (one
-`make signoff` from a clean checkout, four more drc draws on each level's
-final layout and `signoff run --release` at each level) has not been run.
+**Release 1.1** (doc/release.rst, tag v1.1): spare cells in the base
+revision and the ECO as a metal-only change on them. `make signoff
+NUM_CORES=8 SIGNOFF_FLAGS=--release` from a clean checkout of commit cdb888f
+built both revisions from synthesis (3 h 40 min) and gave SIGNOFF PASS for
+spmm (29 checks) and for spmm_eco (30 checks, the frozen base layers and
+placement among them) with the release bars, the project's own scripts
+passing at both levels. Four more drc draws (`--seed` 11 to 14) passed on
+each level's final layout, and `make handoff` built the views of both
+revisions (runs/release_1_1.rst). The base has 36 spare islands (732 spare
+cells, runs/spares_first.rst); the ECO revision uses 56 of them and retires
+1 cell, with 0 instances added, removed, resized or moved
+(runs/eco_metal.rst).
 
 **Release 1.0** (doc/release.rst, tag v1.0): `signoff run --release` gave
 SIGNOFF PASS for spmm and for spmm_eco on commit 01782ae. Its base revision
@@ -51,13 +50,14 @@ FMA_DEPTH 4 (runs/route_third.rst), from the SIGNOFF PASS run on its final
 database (from commit fbb676b), and from the project's own scripts on the
 same database; its ECO figures from `make eco-bench`, the ECO layout stage on
 commit 141164d (runs/eco_first.rst) and the SIGNOFF PASS run on its final
-database, from the same commit. Release 1.1's base figures come from the
-flow on commit 5594a82 and the SIGNOFF PASS run with the own scripts from
-commit 8c2b710 on its final database (runs/spares_first.rst); its ECO figures from the ECO layout stage and the SIGNOFF PASS run with the
-own scripts on commit 8c2b710 (runs/eco_metal.rst), and `make eco-bench`
-on the same commit (every run passes on the ECO RTL; workload 966 nonzeros
-per 1,000 cycles; the fill waits at most 24 cycles on the ECO revision and
-128 on the base).
+database, from the same commit. Release 1.1's figures come from `make signoff NUM_CORES=8
+SIGNOFF_FLAGS=--release` on a clean checkout of commit cdb888f (SIGNOFF
+PASS and the own scripts at both levels, runs/release_1_1.rst), whose
+databases are the same as those of the flow on commit 5594a82
+(runs/spares_first.rst) and the ECO layout stage on commit 8c2b710
+(runs/eco_metal.rst), and from `make eco-bench` on commit 8c2b710 (every
+run passes on the ECO RTL; workload 966 nonzeros per 1,000 cycles; the fill
+waits at most 24 cycles on the ECO revision and 128 on the base).
 The fakeram timing views are typical only, so every path that touches a
 macro is an estimate.
 
@@ -76,7 +76,7 @@ macro is an estimate.
 | slew, capacitance | Liberty limits | met | met | met | met |
 | netlist against RTL, equivalence | signoff rtl, equiv | pass | pass (against the patched RTL) | pass | pass (against the patched RTL) |
 | crossings, structure, constraints | signoff | pass | pass | pass | pass |
-| DRC, LVS, routing | clean | 0 router violations; DRC (the tool's sample of 114 of 567 windows) and LVS pass (no antenna rules in the kit) | 0 router violations; DRC (the same sample) and LVS pass | 0 router violations; DRC (114 of 567 windows) and LVS pass | 0 router violations; DRC (the same sample) and LVS pass |
+| DRC, LVS, routing | clean | 0 router violations; DRC (the tool's sample of 114 of 567 windows) and LVS pass (no antenna rules in the kit) | 0 router violations; DRC (the same sample) and LVS pass | 0 router violations; DRC (114 of 567 windows, and four more draws of 114) and LVS pass | 0 router violations; DRC (the same sample, and four more draws) and LVS pass |
 | static IR drop | at most 3% per rail | 0.44% (VDD) and 0.45% (VSS) | 0.44% (VDD) and 0.45% (VSS) | 0.44% (VDD) and 0.38% (VSS) | 0.44% (VDD) |
 | outline | die 54,100 to 55,250 um2, 1.25 to 1.35 | 54,782 um2, 1.299 (205.362 x 266.76 um) | same outline (frozen) | 54,782 um2, 1.299 (205.362 x 266.76 um), as in 1.0 | same outline (frozen) |
 | disturbed instances | ECO only, at most 250 | not applicable | 41 (40 added, 1 removed, 0 resized, 0 moved); pins, outline and clock tree unchanged (signoff frozen) | not applicable | 0 (0 added, 0 removed, 0 resized, 0 moved); base layers, placement, pins, outline and clock tree unchanged (signoff frozen); 380 nets rerouted |
@@ -110,21 +110,20 @@ changed since. The ECO revision changes it only through eco/rtl.patch.
 Closed in 1.0: SIGNOFF PASS of the base revision (runs/route_third.rst) and
 of the ECO revision (runs/eco_first.rst), and the hand-off views of both.
 
-Release 1.1, closed: the spare stage and its check (`make spare-check` in CI,
+Closed in 1.1: the spare stage and its check (`make spare-check` in CI,
 `make spares` among the own scripts), the ECO stage as a metal-only change
-on the spares, the design review of both (S1 to S10), and SIGNOFF PASS of
-the base revision with spares (runs/spares_first.rst). SIGNOFF PASS of the ECO revision as a metal-only change on the spares
-(runs/eco_metal.rst).
-
-Release 1.1, open: the release runs (one `make signoff` from a
-clean checkout, four more drc draws with `--seed` on each level's final
-layout, `signoff run --release` at each level), the hand-off views of both
-1.1 revisions, and the release note.
+on the spares, the design review of both (S1 to S11), SIGNOFF PASS of both
+revisions with the release bars from one `make signoff` on a clean
+checkout, four more drc draws on each level, the hand-off views of both
+revisions and the release note.
 
 Open, each a row of signoff/pending with its figure and cause: the plan's
 clock skew target (best 75.9 ps at SS against 50, in 1.0, after three
-attempts; 93.0 ps on the 1.1 base), four mutant survivors and the counter
-ranges that no bench reaches. The post-route repair stage with incremental
+attempts; 93.0 ps on the 1.1 base), four mutant survivors, the counter
+ranges and the counter clear against single events that no bench reaches,
+and the specification's size limit (cells = 100000), which misstates the
+requirements' plan of about 50,000 instances and is kept as it is
+(cell_plan; signoff's size check counts 74,369 cells). The post-route repair stage with incremental
 routing (`make route_fix`) is not on the way to `make final`.
 
 ## Tools
@@ -152,7 +151,7 @@ placed database, the floorplan and scan check, and the spare check. Other target
 | `make synth`, `make floorplan`, `make place` | flow stages into build/flow, a database after each |
 | `make cts`, `make global_route`, `make route`, `make hold_swap`, `make final` | clock tree, routing, the hold swaps on the routed layout, fill, final report and GDS |
 | `make spare-check` | the spare check on the placed database (also in CI) |
-| `make signoff` | the flow to GDS for both revisions, then for each level the whole `signoff run` and the project's own scripts (scan shift, four-state, pin order, Vt mix, utilization, clock report, spares); about 4.4 hours on 8 threads (from the runs of release 1.1: synthesis to placement 22 minutes, clock tree to GDS 2.4 hours with a 110-minute detailed route, ECO synthesis 5 minutes and layout 43 minutes, the two sign-offs 26 and 25 minutes); a detailed route peaks at 35 GB |
+| `make signoff` | the flow to GDS for both revisions, then for each level the whole `signoff run` and the project's own scripts (scan shift, four-state, pin order, Vt mix, utilization, clock report, spares); 3 h 40 min on 8 threads from a clean checkout (release 1.1: synthesis to placement 15 minutes, clock tree to GDS 1 h 49 min with an 87-minute detailed route, the ECO stage 40 minutes, the two sign-offs 22 and 28 minutes); a detailed route peaks at 35 GB |
 | `make signoff-level LEVEL=spmm_eco` | sign-off and own scripts of one level on its existing final database |
 | `make cell-counts` | synthesis at FMA_DEPTH 4, 5 and 6 with cell counts by unit |
 | `make handoff` | GDS, netlists, LEF abstract, SPEF and Liberty views at SS, TT and FF, SDC of each mode, into build/handoff |
@@ -173,7 +172,7 @@ build/ is a link to a folder outside the checkout.
 | tests/ | cases/ (generated test inputs and expected results), unit/ (unit benches), fourstate/ (reset simulation), scan/ (cut-chain test of the scan script) |
 | constraints/ | func.sdc and shift.sdc |
 | flow/ | ORFS configuration, floorplan generator, pin file, grid and hooks |
-| scripts/ | flow checks, pin, floorplan, Vt, utilization and spare checks, the spare plan, scan-shift simulation, clock report, IR estimate, cell counts |
+| scripts/ | flow checks, pin, floorplan, Vt, utilization and spare checks, the spare plan, scan-shift simulation, clock report, IR estimate, cell counts, hand-off views, GDS comparison apart from write dates |
 | signoff/ | sign-off configuration, the specification's limits and the pending list |
 | eco/ | the ECO revision: RTL and bench patches, and make fragments for its bench and its layout stage (eco/stage.mk with scripts/eco_* and flow/eco_route.tcl) |
 | runs/ | the table of runs and a record of each run that decided something, and signoff.csv, the recorded sign-off figures |
