@@ -2,9 +2,34 @@ FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
 # extra flags for signoff run, e.g. --record for the run that writes runs/signoff.csv
 SIGNOFF_FLAGS ?=
+ORFS_ARGS ?=
+
+# LEVEL picks the sign-off level: spmm (850 MHz base), spmm_eco (its ECO
+# revision, built from the base's layout) or spmm_1ghz (the 1.0 GHz grade,
+# with its own design file, SDC, flow settings and FMA depth 6).
+LEVEL ?= spmm
+ifeq ($(LEVEL),spmm_1ghz)
+FMA_DEPTH ?= 6
+FLOW_VARIANT ?= 1ghz
+FLOW_CONFIG := flow/config_1ghz.mk
+FUNC_SDC := constraints/func_1ghz.sdc
+SHIFT_SDC := constraints/shift_1ghz.sdc
+GRADE_INPUTS := flow/config_1ghz.mk flow/flow_1ghz.sdc constraints/func_1ghz.sdc
+GRADE_FLOORPLAN = python3 grade/floorplan_rows.py $(FLOORPLAN_DIR)/floorplan.json
+GRADE_FLOORPLAN_INPUTS := grade/floorplan_rows.py
+GRADE_PLACE_INPUTS := grade/post_global_place.tcl grade/spares.tcl grade/spare_plan.py
+RTL_FILES ?= $(addprefix $(CURDIR)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design_1ghz.json"))["files"]))'))
+else
+FLOW_CONFIG := flow/config.mk
+FUNC_SDC := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
+GRADE_INPUTS :=
+GRADE_FLOORPLAN := true
+GRADE_FLOORPLAN_INPUTS :=
+GRADE_PLACE_INPUTS :=
+endif
 FMA_DEPTH ?= 4
 FLOW_VARIANT ?= base
-ORFS_ARGS ?=
 
 WORK_HOME := $(CURDIR)/build/flow
 RESULTS := $(WORK_HOME)/results/asap7/spmm/$(FLOW_VARIANT)
@@ -18,7 +43,7 @@ STAMPS := $(WORK_HOME)/stamps/$(FLOW_VARIANT)
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
   WORK_HOME=$(WORK_HOME) \
   FLOW_VARIANT=$(FLOW_VARIANT) \
   FLOORPLAN_DIR=$(FLOORPLAN_DIR) \
@@ -37,14 +62,14 @@ STAMP = python3 scripts/stage_stamp.py
 RTL_FILES ?= $(shell python3 scripts/rtl_files.py)
 
 SYNTH_INPUTS = $(RTL_FILES) constraints/func.sdc flow/config.mk \
-  flow/flow.sdc flow/hooks/synth_keep.tcl scripts/rtl_files.py
+  flow/flow.sdc flow/hooks/synth_keep.tcl scripts/rtl_files.py $(GRADE_INPUTS)
 FLOORPLAN_INPUTS = $(STAMPS)/synth flow/config.mk flow/floorplan.py flow/pins.csv \
-  flow/place_pins.tcl flow/place_macros.tcl flow/pdn.tcl flow/hooks/scan_swap.tcl
+  flow/place_pins.tcl flow/place_macros.tcl flow/pdn.tcl flow/hooks/scan_swap.tcl $(GRADE_FLOORPLAN_INPUTS)
 GLOBAL_PLACE_INPUTS = $(STAMPS)/floorplan flow/hooks/keep_pins.tcl flow/hooks/post_global_place.tcl flow/hooks/scan_stitch.tcl \
-  flow/hooks/scan_trace.tcl flow/hooks/spares.tcl flow/spares.json scripts/spare_plan.py
+  flow/hooks/scan_trace.tcl flow/hooks/spares.tcl flow/spares.json scripts/spare_plan.py $(GRADE_PLACE_INPUTS)
 PLACE_INPUTS = $(STAMPS)/global_place flow/hooks/supplies.tcl
 
-.PHONY: synth floorplan global_place place cts global_route route route_fix hold_swap final signoff signoff-level signoff-run scan-shift four-state pin-order vt-mix utilization clock-report spares spare-check ci-flow flow-checks place-timing cell-counts floorplan-check ir-estimate early unit function-checks ci
+.PHONY: cell-count early-synth synth floorplan global_place place cts global_route route route_fix hold_swap final signoff signoff-level signoff-run scan-shift four-state pin-order vt-mix utilization clock-report spares spare-check ci-flow flow-checks place-timing cell-counts floorplan-check ir-estimate early unit function-checks ci
 
 synth:
 	@$(STAMP) check $(STAMPS)/synth --database $(RESULTS)/1_synth.odb --settings '$(SETTINGS)' $(SYNTH_INPUTS) || { \
@@ -54,6 +79,7 @@ synth:
 floorplan: synth
 	@$(STAMP) check $(STAMPS)/floorplan --database $(RESULTS)/2_floorplan.odb --settings '$(SETTINGS)' $(FLOORPLAN_INPUTS) || { \
 	  python3 flow/floorplan.py --netlist $(RESULTS)/1_2_yosys.v --out $(FLOORPLAN_DIR) && \
+	  $(GRADE_FLOORPLAN) && \
 	  $(ORFS) do-floorplan && \
 	  $(STAMP) write $(STAMPS)/floorplan; }
 
@@ -115,12 +141,13 @@ final: hold_swap
 
 flow-checks: global_place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/flow_checks.tcl RUN_LOG_NAME_STEM=flow_checks \
-	  FLOW_CHECK_ODB=$(RESULTS)/3_3_place_gp.odb FLOW_CHECK_SDC=$(CURDIR)/constraints/func.sdc
+	  FLOW_CHECK_ODB=$(RESULTS)/3_3_place_gp.odb FLOW_CHECK_SDC=$(CURDIR)/$(FUNC_SDC)
 
 place-timing: place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/timing_report.tcl RUN_LOG_NAME_STEM=place_timing \
-	  TIMING_ODB=$(RESULTS)/3_place.odb TIMING_SDC=$(CURDIR)/constraints/func.sdc \
-	  TIMING_REPORT=$(REPORTS)/place_timing.txt
+	  TIMING_ODB=$(RESULTS)/3_place.odb TIMING_SDC=$(CURDIR)/$(FUNC_SDC) \
+	  TIMING_REPORT=$(REPORTS)/place_timing.txt TIMING_ENDPOINTS=$(REPORTS)/place_endpoints.txt
+	python3 scripts/slack_groups.py $(REPORTS)/place_endpoints.txt | tee $(REPORTS)/place_groups.txt
 
 ci-flow: flow-checks
 	signoff run signoff/spmm.toml --early $(RESULTS)/3_3_place_gp.odb
@@ -134,23 +161,32 @@ cell-counts:
 	    CELL_COUNT_REPORT=$(WORK_HOME)/reports/asap7/spmm/fma$$depth/cell_count.txt || exit 1; \
 	done
 
+# cells by unit of one level's synthesized netlist
+cell-count: synth
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) run DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
+	  WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) RUN_SCRIPT=$(CURDIR)/scripts/cell_count.tcl \
+	  RUN_LOG_NAME_STEM=cell_count CELL_COUNT_ODB=$(RESULTS)/1_synth.odb CELL_COUNT_REPORT=$(REPORTS)/cell_count.txt
+
 floorplan-check: place
 	FLOORPLAN_JSON=$(FLOORPLAN_DIR)/floorplan.json python3 scripts/check_floorplan.py $(RESULTS)/3_place.odb \
 	  --floorplan $(FLOORPLAN_DIR)/floorplan.json --scan-report $(REPORTS)/scan_chains.txt
 
 ir-estimate: place
-	IR_DATABASE=$(RESULTS)/3_place.odb IR_SDC=$(CURDIR)/constraints/func.sdc \
+	IR_DATABASE=$(RESULTS)/3_place.odb IR_SDC=$(CURDIR)/$(FUNC_SDC) \
 	  FLOORPLAN_JSON=$(FLOORPLAN_DIR)/floorplan.json IR_OUTPUT=$(REPORTS)/ir_estimate \
 	  openroad -exit -no_init -threads $(NUM_CORES) scripts/ir_estimate.tcl
 
 early: place
-	signoff run signoff/spmm.toml --early $(RESULTS)/3_place.odb -j $(NUM_CORES) --out build/signoff/spmm.early
+	signoff run $(CHECK_TOML) --early $(RESULTS)/3_place.odb -j $(NUM_CORES) --out $(CHECK_OUT).early
+
+# the same on the synthesized netlist, for a level that CI does not place
+early-synth: synth
+	signoff run $(CHECK_TOML) --early $(RESULTS)/1_2_yosys.v -j $(NUM_CORES) --out $(CHECK_OUT).early
 
 # sign-off: the signoff command on the final database of each level, and the
 # project's own scripts for what it does not measure
 SIGNOFF_OUT := build/signoff/spmm
 OWN_CHECKS := scan-shift four-state pin-order vt-mix utilization clock-report spares
-LEVEL ?= spmm
 
 ifeq ($(LEVEL),spmm_eco)
 CHECK_TOML = signoff/spmm_eco.toml
@@ -159,6 +195,13 @@ CHECK_RESULTS = $(WORK_HOME)/results/asap7/spmm/$(ECO_VARIANT)
 CHECK_REPORTS = $(WORK_HOME)/reports/asap7/spmm/$(ECO_VARIANT)
 CHECK_RTL = $(ECO_RTL_PATHS)
 CHECK_SPARES = --used $(CHECK_REPORTS)/spares_used.txt --retired $(CHECK_REPORTS)/spares_retired.txt
+else ifeq ($(LEVEL),spmm_1ghz)
+CHECK_TOML = signoff/spmm_1ghz.toml
+CHECK_OUT = build/signoff/spmm_1ghz
+CHECK_RESULTS = $(RESULTS)
+CHECK_REPORTS = $(REPORTS)
+CHECK_RTL =
+CHECK_SPARES =
 else
 CHECK_TOML = signoff/spmm.toml
 CHECK_OUT = $(SIGNOFF_OUT)
@@ -200,7 +243,7 @@ scan-shift:
 	  --work build/scan/$(LEVEL)
 
 four-state:
-	tests/fourstate/run.sh $(CHECK_RTL)
+	FOURSTATE_DEPTH=$(FMA_DEPTH) tests/fourstate/run.sh $(CHECK_RTL)
 
 pin-order:
 	python3 scripts/check_pins.py $(CHECK_RESULTS)/6_final.odb --pins flow/pins.csv --floorplan $(FLOORPLAN_DIR)/floorplan.json
@@ -225,6 +268,7 @@ spares:
 
 clock-report:
 	python3 scripts/clock_report.py $(CHECK_RESULTS)/6_final.odb --spef $(CHECK_OUT)/parasitics \
+	  --func-sdc $(FUNC_SDC) --shift-sdc $(SHIFT_SDC) --chains $(REPORTS)/scan_chains.txt \
 	  --out $(CHECK_REPORTS)/clock_report --jobs 4
 
 # layout picture and hand-off views
@@ -234,6 +278,9 @@ include flow/handoff.mk
 # ECO revision
 include eco/eco.mk
 include eco/stage.mk
+
+# 1.0 GHz grade
+include grade/grade.mk
 
 # bench, cases and unit benches
 include tb/Makefile.inc
@@ -252,6 +299,7 @@ CI_LOGS := build/ci
 ci:
 	@mkdir -p $(CI_LOGS)
 	@$(MAKE) --no-print-directory function-checks > $(CI_LOGS)/function.log 2>&1 & function_job=$$!; \
+	$(MAKE) --no-print-directory early-synth LEVEL=spmm_1ghz NUM_CORES=2 > $(CI_LOGS)/early_1ghz.log 2>&1 & grade_job=$$!; \
 	passed=0; failed=0; \
 	for step in flow-checks place floorplan-check spare-check early; do \
 	  if $(MAKE) --no-print-directory $$step > $(CI_LOGS)/$$step.log 2>&1; then \
@@ -262,6 +310,8 @@ ci:
 	done; \
 	if wait $$function_job; then passed=$$((passed + 1)); echo "ci: function-checks passed"; \
 	else failed=$$((failed + 1)); echo "ci: function-checks failed"; fi; \
-	grep -E "^(PASS|FAIL|ERROR|SIGNOFF)" $(CI_LOGS)/function.log $(CI_LOGS)/early.log; \
+	if wait $$grade_job; then passed=$$((passed + 1)); echo "ci: early-synth spmm_1ghz passed"; \
+	else failed=$$((failed + 1)); echo "ci: early-synth spmm_1ghz failed"; tail -n 30 $(CI_LOGS)/early_1ghz.log; fi; \
+	grep -E "^(PASS|FAIL|ERROR|SIGNOFF)" $(CI_LOGS)/function.log $(CI_LOGS)/early.log $(CI_LOGS)/early_1ghz.log; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0

@@ -139,7 +139,12 @@ def main():
     print("rule: each island holds its mix of flow/spares.json and one tie cell for every "
           f"{config['tie_inputs']} tied inputs or fewer")
     print(f"rule: spare cells, tie cells included, are at most {config['max_share']:.0%} of the other logic cells")
-    print("rule: spread islands lie outside the lane columns, cluster islands inside the ECO cluster")
+    spare_rows = [row["rect"] for row in floorplan.get("spare_rows", [])]
+    if spare_rows:
+        print("rule: spread islands lie outside the lane columns or inside a spare row across them "
+              f"({', '.join(str(rect) for rect in spare_rows)}), cluster islands inside the ECO cluster")
+    else:
+        print("rule: spread islands lie outside the lane columns, cluster islands inside the ECO cluster")
     print("rule: spare gates are FIRM and dont_touch, inputs on a tie cell, outputs open; a used gate has no input "
           "left on a tie cell")
     print("rule: spare flops are FIRM scan flops, D on a tie cell (used spares aside), SE on scan_en, "
@@ -192,7 +197,7 @@ def main():
     for island, kind, outline, _ in table:
         if kind == "cluster" and not inside(outline, cluster):
             errors.append(f"island {island} at {outline} is outside the ECO cluster {cluster}")
-        if kind == "spread":
+        if kind == "spread" and not any(inside(outline, rect) for rect in spare_rows):
             for lane in lanes:
                 if outline[0] < lane[2] and outline[2] > lane[0] and outline[1] < lane[3] and outline[3] > lane[1]:
                     errors.append(f"island {island} at {outline} reaches into the lane column {lane}")

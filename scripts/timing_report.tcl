@@ -12,3 +12,9 @@ report_worst_slack -min -digits 1 >> $report
 report_checks -path_delay max -corner slow -group_path_count 20 -format end >> $report
 report_checks -path_delay max -corner slow -group_path_count 5 -fields {fanout cap slew} -digits 1 >> $report
 puts [exec head -80 $report]
+
+# every endpoint's worst path, for grouping by register
+if {[info exists ::env(TIMING_ENDPOINTS)]} {
+  report_checks -path_delay max -corner slow -group_path_count 100000 -endpoint_path_count 1 -format end -digits 1 \
+    > $::env(TIMING_ENDPOINTS)
+}

@@ -4,7 +4,7 @@
 set -eu
 cd "$(dirname "$0")/../.."
 
-work=build/fourstate/run
+work=build/fourstate/run${FOURSTATE_DEPTH:+_d$FOURSTATE_DEPTH}
 mkdir -p "$work"
 
 sources=""
@@ -19,7 +19,7 @@ for file in $(python3 scripts/rtl_files.py); do
 done
 
 # icarus warns on every constant part-select in always_comb; those lines are dropped
-iverilog -g2012 -DSPMM_FMA_DEPTH=4 -s fourstate_tb -o "$work/fourstate.vvp" \
+iverilog -g2012 -DSPMM_FMA_DEPTH=${FOURSTATE_DEPTH:-4} -s fourstate_tb -o "$work/fourstate.vvp" \
   $sources tb/models/fakeram_256x64.v tb/models/fakeram_256x128.v tb/models/ICGx1_ASAP7_75t_R.v \
   tests/fourstate/fourstate_tb.sv > "$work/build.log" 2>&1 || {
   grep -v 'sorry: constant selects' "$work/build.log"

@@ -8,7 +8,9 @@ root=$(cd "$here/../../.." && pwd)
 top=${1:-fma_lane}
 depth=${2:-5}
 limit=${LIMIT_PS:-880}
-out=${OUT_DIR:-$root/build/fma/timing/${top}_$depth}
+# the clock period; the 850 MHz grade uses 1176 ps, the 1.0 GHz grade 1000 ps with LIMIT_PS=704
+export PERIOD_PS=${PERIOD_PS:-1176}
+out=${OUT_DIR:-$root/build/fma/timing/${top}_${depth}_$PERIOD_PS}
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 export VT_LIST=${VT_LIST:-L R}
 

@@ -13,7 +13,7 @@ read_verilog $out_dir/netlist.v
 link_design $::env(TOP)
 
 # core clock, ideal, with setup uncertainty and derate
-create_clock -name clk -period 1176 [get_ports clk]
+create_clock -name clk -period $::env(PERIOD_PS) [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05

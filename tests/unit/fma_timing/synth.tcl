@@ -41,7 +41,7 @@ puts $handle "set_driving_cell BUFx2_ASAP7_75t_$vt_tag"
 puts $handle "set_load 3.898"
 close $handle
 
-abc -D 1176 -script $::env(ABC_SCRIPT) -constr $constraint_file \
+abc -D $::env(PERIOD_PS) -script $::env(ABC_SCRIPT) -constr $constraint_file \
   {*}[concat {*}[lmap file $liberty_files {list -liberty $file}]] {*}$dont_use
 setundef -zero
 splitnets

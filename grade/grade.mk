@@ -1,0 +1,20 @@
+# 1.0 GHz grade: rtl/ copied to build/grade/src with grade/rtl.patch
+
+GRADE_SRC := build/grade/src
+GRADE_STAGE := build/grade/stage
+GRADE_PATCH = patch --batch --forward --fuzz=0 --no-backup-if-mismatch -p1 -d $(GRADE_STAGE)
+
+.PHONY: grade-rtl
+
+# Only files whose content changed are rewritten in build/grade/src, so the
+# stamps and the bench builds see no change after every copy.
+grade-rtl:
+	@rm -rf $(GRADE_STAGE)
+	@mkdir -p $(GRADE_STAGE) $(GRADE_SRC)
+	@cp -r rtl $(GRADE_STAGE)/
+	@if [ -s grade/rtl.patch ]; then $(GRADE_PATCH) < grade/rtl.patch; fi
+	@rsync -rc --delete $(GRADE_STAGE)/ $(GRADE_SRC)/
+
+ifeq ($(LEVEL),spmm_1ghz)
+synth: grade-rtl
+endif

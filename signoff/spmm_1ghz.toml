@@ -1,0 +1,59 @@
+include = "signoff/spmm_1ghz.limits.toml"
+design = "design_1ghz.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/asap7/spmm/1ghz/1_2_yosys.v"
+odb = "build/flow/results/asap7/spmm/1ghz/6_final.odb"
+gds = "build/flow/results/asap7/spmm/1ghz/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func_1ghz.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift_1ghz.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by the flow after synthesis"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regport.request_level", "u_csr.acknowledge_level"]
+reason = "request and acknowledge levels of the register port handshake, each taken through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.u_sync.first_stage"]
+reason = "core reset, asserted asynchronously and released through its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reg_reset.u_sync.first_stage"]
+reason = "register port reset, asserted asynchronously and released through its reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regport.request_write", "u_regport.request_address", "u_regport.request_data"]
+to = ["u_csr.access_write", "u_csr.access_address", "u_csr.access_data"]
+reason = "request word held in reg_clk while the request level is high, captured in clk only after the synchronized request level rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.read_data"]
+to = ["u_regport.rp_rdata"]
+reason = "read data held in clk while the acknowledge level is high, captured in reg_clk only after the synchronized acknowledge level rises"
