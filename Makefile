@@ -16,7 +16,8 @@ FUNC_SDC := constraints/func_1ghz.sdc
 SHIFT_SDC := constraints/shift_1ghz.sdc
 GRADE_INPUTS := flow/config_1ghz.mk flow/flow_1ghz.sdc constraints/func_1ghz.sdc
 GRADE_FLOORPLAN = python3 grade/floorplan_rows.py $(FLOORPLAN_DIR)/floorplan.json
-GRADE_FLOORPLAN_INPUTS := grade/floorplan_rows.py
+GRADE_FLOORPLAN_INPUTS := grade/floorplan.py grade/floorplan_rows.py
+FLOORPLAN_SCRIPT := grade/floorplan.py
 GRADE_PLACE_INPUTS := grade/post_global_place.tcl grade/spares.tcl grade/spare_plan.py
 RTL_FILES ?= $(addprefix $(CURDIR)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design_1ghz.json"))["files"]))'))
 else
@@ -26,6 +27,7 @@ SHIFT_SDC := constraints/shift.sdc
 GRADE_INPUTS :=
 GRADE_FLOORPLAN := true
 GRADE_FLOORPLAN_INPUTS :=
+FLOORPLAN_SCRIPT := flow/floorplan.py
 GRADE_PLACE_INPUTS :=
 endif
 FMA_DEPTH ?= 4
@@ -69,7 +71,7 @@ GLOBAL_PLACE_INPUTS = $(STAMPS)/floorplan flow/hooks/keep_pins.tcl flow/hooks/po
   flow/hooks/scan_trace.tcl flow/hooks/spares.tcl flow/spares.json scripts/spare_plan.py $(GRADE_PLACE_INPUTS)
 PLACE_INPUTS = $(STAMPS)/global_place flow/hooks/supplies.tcl
 
-.PHONY: cell-count early-synth synth floorplan global_place place cts global_route route route_fix hold_swap final signoff signoff-level signoff-run scan-shift four-state pin-order vt-mix utilization clock-report spares spare-check ci-flow flow-checks place-timing cell-counts floorplan-check ir-estimate early unit function-checks ci
+.PHONY: cell-count early-synth signoff-grade synth floorplan global_place place cts global_route route route_fix hold_swap final signoff signoff-level signoff-run scan-shift four-state pin-order vt-mix utilization clock-report spares spare-check ci-flow flow-checks place-timing place-timing-repaired cell-counts floorplan-check ir-estimate early unit function-checks ci
 
 synth:
 	@$(STAMP) check $(STAMPS)/synth --database $(RESULTS)/1_synth.odb --settings '$(SETTINGS)' $(SYNTH_INPUTS) || { \
@@ -78,7 +80,7 @@ synth:
 
 floorplan: synth
 	@$(STAMP) check $(STAMPS)/floorplan --database $(RESULTS)/2_floorplan.odb --settings '$(SETTINGS)' $(FLOORPLAN_INPUTS) || { \
-	  python3 flow/floorplan.py --netlist $(RESULTS)/1_2_yosys.v --out $(FLOORPLAN_DIR) && \
+	  python3 $(FLOORPLAN_SCRIPT) --netlist $(RESULTS)/1_2_yosys.v --out $(FLOORPLAN_DIR) && \
 	  $(GRADE_FLOORPLAN) && \
 	  $(ORFS) do-floorplan && \
 	  $(STAMP) write $(STAMPS)/floorplan; }
@@ -101,6 +103,13 @@ ROUTE_FIX_INPUTS = $(STAMPS)/route flow/route_fix.tcl
 HOLD_SWAP_INPUTS = $(STAMPS)/route flow/hold_swap.tcl flow/hold_swap_apply.tcl
 FINAL_INPUTS = $(STAMPS)/hold_swap flow/hooks/pre_final_report.tcl
 
+# A detailed route peaks at about 33 GB and one more beside it does not fit
+# in 47 GB, nor does a sign-off run, so the routes of every level hold this
+# lock alone and the sign-off runs share it.
+HEAVY_LOCK := $(CURDIR)/build/heavy.lock
+HEAVY = mkdir -p $(dir $(HEAVY_LOCK)) && flock $(HEAVY_LOCK)
+SHARED = mkdir -p $(dir $(HEAVY_LOCK)) && flock --shared $(HEAVY_LOCK)
+
 cts: place
 	@$(STAMP) check $(STAMPS)/cts --database $(RESULTS)/4_cts.odb --settings '$(SETTINGS)' $(CTS_INPUTS) || { \
 	  $(ORFS) do-4_1_cts do-4_cts && \
@@ -113,7 +122,8 @@ global_route: cts
 
 route: global_route
 	@$(STAMP) check $(STAMPS)/route --database $(RESULTS)/5_3_routed.odb --settings '$(SETTINGS)' $(ROUTE_INPUTS) || { \
-	  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
+	  $(HEAVY) $(ORFS) do-5_2_route && \
+	  $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc && \
 	  cp $(RESULTS)/5_route.odb $(RESULTS)/5_3_routed.odb && \
 	  $(STAMP) write $(STAMPS)/route; }
 
@@ -148,6 +158,13 @@ place-timing: place
 	  TIMING_ODB=$(RESULTS)/3_place.odb TIMING_SDC=$(CURDIR)/$(FUNC_SDC) \
 	  TIMING_REPORT=$(REPORTS)/place_timing.txt TIMING_ENDPOINTS=$(REPORTS)/place_endpoints.txt
 	python3 scripts/slack_groups.py $(REPORTS)/place_endpoints.txt | tee $(REPORTS)/place_groups.txt
+
+# the same after a setup repair on a copy, as the tree stage's repair would do it
+place-timing-repaired: place
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/timing_report.tcl RUN_LOG_NAME_STEM=place_timing_repaired \
+	  TIMING_ODB=$(RESULTS)/3_place.odb TIMING_SDC=$(CURDIR)/$(FUNC_SDC) TIMING_REPAIR=1 \
+	  TIMING_REPORT=$(REPORTS)/place_timing_repaired.txt TIMING_ENDPOINTS=$(REPORTS)/place_endpoints_repaired.txt
+	python3 scripts/slack_groups.py $(REPORTS)/place_endpoints_repaired.txt | tee $(REPORTS)/place_groups_repaired.txt
 
 ci-flow: flow-checks
 	signoff run signoff/spmm.toml --early $(RESULTS)/3_3_place_gp.odb
@@ -211,12 +228,22 @@ CHECK_RTL =
 CHECK_SPARES =
 endif
 
-signoff: final eco-layout
-	@status=0; \
+# every level from synthesis: the 1.0 GHz grade beside the 850 MHz base and
+# its ECO revision, the heavy steps taking turns through HEAVY_LOCK
+signoff:
+	@mkdir -p build/own
+	@$(MAKE) --no-print-directory signoff-grade LEVEL=spmm_1ghz > build/own/spmm_1ghz.log 2>&1 & grade_job=$$!; \
+	status=0; \
+	$(MAKE) --no-print-directory final eco-layout || status=1; \
 	for level in spmm spmm_eco; do \
-	  $(MAKE) --no-print-directory signoff-level LEVEL=$$level || status=1; \
+	  $(MAKE) --no-print-directory signoff-level LEVEL=$$level > build/own/$$level.log 2>&1 & eval job_$$level=$$!; \
 	done; \
+	wait $$job_spmm || status=1; wait $$job_spmm_eco || status=1; wait $$grade_job || status=1; \
+	for level in spmm spmm_eco spmm_1ghz; do grep -h "^signoff $$level:" build/own/$$level.log; done; \
 	test $$status -eq 0
+
+signoff-grade:
+	@$(MAKE) --no-print-directory final LEVEL=spmm_1ghz && $(MAKE) --no-print-directory signoff-level LEVEL=spmm_1ghz
 
 signoff-level:
 	@mkdir -p build/own/$(LEVEL)
@@ -236,7 +263,7 @@ signoff-level:
 	test $$failed -eq 0
 
 signoff-run:
-	signoff run $(CHECK_TOML) -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(CHECK_OUT)
+	$(SHARED) signoff run $(CHECK_TOML) -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(CHECK_OUT)
 
 scan-shift:
 	python3 scripts/scan_shift.py $(CHECK_RESULTS)/6_final.v --chains $(CHECK_REPORTS)/scan_chains.txt \

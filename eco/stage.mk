@@ -65,7 +65,7 @@ eco-layout: eco-synth
 	    --used $(ECO_REPORTS)/spares_used.txt --retired $(ECO_REPORTS)/spares_retired.txt && \
 	  rm -f $(ECO_REPORTS)/route_extra.txt $(ECO_REPORTS)/route_retry.txt && \
 	  for attempt in 1 2 3; do \
-	    $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=6_eco_$$attempt \
+	    $(HEAVY) $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=6_eco_$$attempt \
 	      ECO_BASE=$(ECO_BASE) ECO_COMMANDS=$(ECO_RESULTS)/eco_spares.tcl \
 	      ECO_BASE_CHAINS=$(ECO_BASE_REPORTS)/scan_chains.txt ECO_CHAINS=$(ECO_REPORTS)/scan_chains.txt \
 	      ECO_ROUTE_EXTRA=$(ECO_REPORTS)/route_extra.txt ECO_ROUTE_RETRY=$(ECO_REPORTS)/route_retry.txt && break; \

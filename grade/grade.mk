@@ -18,3 +18,9 @@ grade-rtl:
 ifeq ($(LEVEL),spmm_1ghz)
 synth: grade-rtl
 endif
+
+# synthesis timing of a lane, its FMA and its tree at 1.0 ns, on the grade's RTL
+.PHONY: grade-unit-timing
+grade-unit-timing: grade-rtl
+	RTL_DIR=$(CURDIR)/$(GRADE_SRC)/rtl PERIOD_PS=1000 LIMIT_PS=704 OUT_DIR=$(CURDIR)/build/grade/timing/fma_lane \
+	  tests/unit/fma_timing/run.sh fma_lane 6

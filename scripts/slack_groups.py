@@ -5,7 +5,7 @@ import argparse
 import re
 import sys
 
-ENDPOINT = re.compile(r"^(\S+)\s+(-?\d+\.?\d*)\s+(-?\d+\.?\d*)\s+(-?\d+\.?\d*)\s*(\(VIOLATED\))?$")
+ENDPOINT = re.compile(r"^(\S+)(?:\s+\(\S+\))?\s+(-?\d+\.?\d*)\s+(-?\d+\.?\d*)\s+(-?\d+\.?\d*)\s+\((MET|VIOLATED)\)$")
 
 parser = argparse.ArgumentParser()
 parser.add_argument("report")
@@ -26,6 +26,8 @@ for line in open(arguments.report):
     name = re.sub(r"_\d+_$", "", name)
     name = re.sub(r"\[\d+\]$", "", name)
     name = re.sub(r"\[\d+\]", "[*]", name)
+    if match.group(5) is None:
+        continue
     slack = float(match.group(4))
     worst, count, below = groups.get(name, (slack, 0, 0))
     groups[name] = (min(worst, slack), count + 1, below + (slack < arguments.below))

@@ -5,6 +5,12 @@ read_sdc $::env(TIMING_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
+# an estimate of what the tree stage's setup repair reaches, ideal clocks
+if {[info exists ::env(TIMING_REPAIR)] && $::env(TIMING_REPAIR)} {
+  repair_timing_helper -setup
+  estimate_parasitics -placement
+}
+
 set report $::env(TIMING_REPORT)
 report_worst_slack -max -digits 1 > $report
 report_tns -digits 1 >> $report

@@ -120,10 +120,8 @@ revisions and the release note.
 Open, each a row of signoff/pending with its figure and cause: the plan's
 clock skew target (best 75.9 ps at SS against 50, in 1.0, after three
 attempts; 93.0 ps on the 1.1 base), four mutant survivors, the counter
-ranges and the counter clear against single events that no bench reaches,
-and the specification's size limit (cells = 100000), which misstates the
-requirements' plan of about 50,000 instances and is kept as it is
-(cell_plan; signoff's size check counts 74,369 cells). The post-route repair stage with incremental
+ranges and the counter clear against single events that no bench reaches.
+The post-route repair stage with incremental
 routing (`make route_fix`) is not on the way to `make final`.
 
 ## Tools
