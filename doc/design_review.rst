@@ -7,7 +7,9 @@ the plan's drain and block-boundary rules. R13 to R17 come from the first
 routed layout, and E1 to E3 from the review of the ECO revision's change.
 S1 to S10 come from an independent review of the spare cells and the
 metal-only ECO of release 1.1, and S11 from the hand-off views of its ECO
-revision. Bench runs are those of the
+revision. G1 to G5 come from the design of the 1.0 GHz grade
+(spmm_1ghz), and V1 to V16 from an independent review of its plan, which
+worked the cases from the requirements and the plan alone. Bench runs are those of the
 testbench (tb/spmm_tb.sv). Flow results are recorded in ``runs/``.
 
 .. list-table::
@@ -351,3 +353,152 @@ testbench (tb/spmm_tb.sv). Flow results are recorded in ``runs/``.
      - ``make handoff FLOW_VARIANT=eco`` on commit 9c446e6 (prints the one
        driver and writes the views); the same script fails on a SPEF with
        one loaded net removed
+
+   * - G1
+     - The grade's lane, synthesized alone at 1.0 ns, reaches its latest
+       register input at 829.8 ps (a tree adder's middle stage) against the
+       704 ps limit.
+     - high
+     - The grade's RTL computes both alignments in fp_add and reduces the
+       FMA's partial products with 4:2 compressors, as a patch on a copy
+       (grade/rtl.patch). The lane's worst input falls to 758.6 ps, and the
+       period is judged on the placed database with SLVT.
+     - make grade-unit-timing; tests/unit/fma.sh on the grade's RTL; the
+       grade's placed timing (runs/grade_trial.rst)
+   * - G2
+     - A change for the grade in rtl/ or in the base's flow settings changes
+       the released 850 MHz netlist and databases.
+     - high
+     - The grade's changes stand in grade/, in its own design file, SDC and
+       flow variant; rtl/ and the 850 MHz stamps' inputs stay as released.
+     - 1_2_yosys.v and 1_synth.odb of spmm and spmm_eco from this tree and
+       from tag v1.1 compared (runs/grade_trial.rst)
+   * - G3
+     - At the base's band limit of 55% the floorplan script grows the
+       grade's outline to 50.9% starting utilization, outside 52% plus or
+       minus 1.
+     - medium
+     - grade/floorplan.py runs the base script with the band limit at 60%;
+       the outline stays at 51.9% and the FMA band starts at 57.0%.
+     - make utilization on the grade
+   * - G4
+     - The grade's FMA band is 88.56 um tall, so the middle of the lanes lies
+       41.04 um from the strips above and below them, past the 40 um reach
+       of the spare islands.
+     - medium
+     - A spare row of 4.32 um across the middle of the band, outside the
+       lane columns, with islands at an even pitch along it.
+     - make spare-check and make spares on the grade
+   * - G5
+     - Timing-driven global placement keeps its buffers, which join no lane
+       column, and the columns pushed 2,701 of them into the x row and the
+       north band; the lanes' worst placed path was -1,300.9 ps.
+     - high
+     - The grade's placement keeps none of those buffers
+       (GPL_KEEP_OVERFLOW = 0); repair buffers the nets after the columns
+       are released.
+     - the grade's placed timing by register group (runs/grade_trial.rst)
+   * - V1
+     - Three rows on one y pair, the third held two cycles by the seed
+       bookings of the first two, write back 21 cycles after acceptance at
+       depth 6, over 20.
+     - holds
+     - The bound counts hold cycles apart (w - a <= 20 + H), so that row has
+       a bound of 22. The plan's latency paragraph now says so.
+     - the write-back assertion in every bench run at depth 6 (signoff
+       bench of spmm_1ghz)
+   * - V2
+     - Six of the nine register groups of the lane miss 704 ps without SLVT,
+       and no step can fail once the period is judged on the placed
+       database.
+     - medium
+     - The placed worst path must come within about 5% of the period before
+       the first full pass, else the RTL changes again.
+     - the grade's placed timing (runs/grade_trial.rst); sign-off slack at SS
+   * - V3
+     - The unit trial's lane (24,802 cells) and the flow's (19,524 logic
+       cells) are different netlists, so the trial's timing does not
+       describe the placed lane.
+     - medium
+     - The plan says the trial compares rtl/ with the grade's RTL and sizes
+       nothing; the band is sized from the flow's netlist.
+     - make cell-count LEVEL=spmm_1ghz; the grade's placed timing
+   * - V4
+     - The spare row is counted as free in the FMA band's 57%, so the lane
+       columns start near 60%, at the band limit.
+     - medium
+     - The plan states the columns' start. The placement and global route
+       of the first pass show whether the columns crowd.
+     - global route overflow and the routed layout of the grade
+   * - V5
+     - The farthest point of a lane from an island with the spare row.
+     - holds
+     - About 32 um against 38.5 um for the choice and 40 um for the check.
+     - make spares on the grade
+   * - V6
+     - The bench starts reg_clk 1.3 ns late, so at a 1.0 ns clk every reg_clk
+       edge falls 0.3 ns after a clk edge, and the crossings see one
+       alignment where the base's period drifted through several.
+     - medium
+     - None in this grade's first pass, since the testbench is kept as it is.
+       Listed as open (bench_phase_1ghz in signoff/pending).
+     - sign-off's crossing check (structural)
+   * - V7
+     - Reset length at 1.0 ns: 20 ns needed for the clocks and pipelines.
+     - holds
+     - 40 ns holds; it is 40 clk periods at 1.0 ns.
+     - the bench's reset runs at 1.0 ns
+   * - V8
+     - m_ready and xf_ready pass the reset gate, driven from the core reset
+       register, not a pin register alone; about 150 ps of margin remains
+       of 495 ps.
+     - low
+     - None unless sign-off shows a miss.
+     - sign-off setup at SS on the grade
+   * - V9
+     - The ports' inside shares (545, 495, 435 and 2,465 ps).
+     - holds
+     - none
+     - sign-off setup at SS on the grade
+   * - V10
+     - Scan shift and hold at FF with the grade's tree.
+     - holds
+     - none
+     - scripts/scan_shift.py on the grade's final netlist; sign-off hold
+   * - V11
+     - With the base's tree method the latest registers arrived at 542 ps
+       on a smaller die, so 450 ps of insertion is not reached by building
+       the tree as in the base.
+     - medium
+     - The budget is derived from the period (trunk and branch) and stays.
+       The first pass measures the tree built as in the base, and a miss
+       stands in signoff/pending with its figure.
+     - make clock-report on the grade
+   * - V12
+     - Paths that part at the root open 10% of the whole insertion, 45 ps.
+     - low
+     - Those are the macro paths, whose budget is 725 ps. The plan says so.
+     - sign-off setup at SS
+   * - V13
+     - The grade's skew figure counts registers and not the macros' clock
+       pins.
+     - low
+     - The macros hang on the register tree next to their nearest leaf;
+       their setup and hold are in sign-off's timing.
+     - sign-off setup and hold on the macro pins
+   * - V14
+     - The plan's power table gives the base's macro power, not the
+       specification's 2.36 and 1.42 mW for the grade.
+     - low
+     - The grade's power table is added (about 93 mW, estimate).
+     - sign-off power and ir on the grade
+   * - V15
+     - The die growth was worked from the base's planned 205.1 by 266.5 um.
+     - low
+     - The plan names the base's die, 205.362 by 266.760 um.
+     - none
+   * - V16
+     - The tree and schedule sections held no figures.
+     - low
+     - Filled from the first pass.
+     - none
