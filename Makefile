@@ -217,7 +217,7 @@ CHECK_TOML = signoff/spmm_1ghz.toml
 CHECK_OUT = build/signoff/spmm_1ghz
 CHECK_RESULTS = $(RESULTS)
 CHECK_REPORTS = $(REPORTS)
-CHECK_RTL =
+CHECK_RTL = $(addprefix $(CURDIR)/build/grade/src/rtl/,$(notdir $(shell python3 scripts/rtl_files.py)))
 CHECK_SPARES =
 else
 CHECK_TOML = signoff/spmm.toml
