@@ -24,3 +24,8 @@ endif
 grade-unit-timing: grade-rtl
 	RTL_DIR=$(CURDIR)/$(GRADE_SRC)/rtl PERIOD_PS=1000 LIMIT_PS=704 OUT_DIR=$(CURDIR)/build/grade/timing/fma_lane \
 	  tests/unit/fma_timing/run.sh fma_lane 6
+
+# unit benches of the FMA array on the grade's RTL
+.PHONY: grade-unit
+grade-unit: grade-rtl
+	RTL_DIR=$(CURDIR)/$(GRADE_SRC)/rtl OUT_DIR=$(CURDIR)/build/grade/unit tests/unit/fma.sh

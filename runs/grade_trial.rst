@@ -111,6 +111,13 @@ spmm_eco (70b4f85b...). The 1_2_yosys.v files differ only in the
 checkout's path inside the source attributes: with those attributes taken
 out they are the same (ad5f40ae... for spmm, 27ae5e68... for spmm_eco).
 
+``make final NUM_CORES=8`` then rebuilt spmm from this tree to its final
+database, whose sha256 is 77e307a949f6..., the figure that release 1.1 recorded
+for its base (runs/release_1_1.rst). Its detailed route ended with 0
+violations. The ECO revision's final database was not rebuilt in this pass,
+because its route needs the memory that the grade's route held; its
+synthesized netlist is the same as tag v1.1's (above).
+
 Placement
 ---------
 

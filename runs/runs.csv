@@ -38,3 +38,9 @@ release,0.023,0.000,0.002,0,0,,base,cdb888f,make signoff NUM_CORES=8 SIGNOFF_FLA
 release,0.023,0.000,0.003,0,0,,eco,cdb888f,same make signoff: SIGNOFF PASS 30 passed; record 19 of 19; frozen 0 changes; 0 instances disturbed; nets_rerouted 380; own scripts pass (8 of 8 steps); release_1_1.rst
 drc_draws,,,,,0,,base,cdb888f,signoff --only drc --seed 11 12 13 14: 4 of 4 PASS with 0 violations on 114 of 567 windows each; release_1_1.rst
 drc_draws,,,,,0,,eco,cdb888f,signoff --only drc --seed 11 12 13 14: 4 of 4 PASS with 0 violations on 114 of 567 windows each; release_1_1.rst
+unit_synth,,,,,,,fma_lane_d6,7173d12,make grade-unit-timing at 1.0 ns: lane worst register input 758.6 ps against 704 (rtl/ 819.6 to 829.8); 24802 cells; LVT and RVT only; grade_trial.rst
+synth,,,,,,30563,1ghz,7173d12,spmm_1ghz FMA_DEPTH 6 at 1.0 GHz; 88710 logic cells and 6906 buffers; die 214.812 x 279.180 um at 51.9%; grade_trial.rst
+place,-0.304,-120.568,,,,,1ghz,7173d12,spmm_1ghz placed with no timing-driven buffers kept; ideal clocks; setup repair on a copy gives +0.000 (0.037 ps) and 0 failing endpoints; grade_trial.rst
+cts,0.000,0.000,,,,,1ghz,7173d12,spmm_1ghz: -377.1 ps before repair (228 ps setup skew into y store clock gates); +0.048 ps after; 3526 hold buffers; grade_first_pass.rst
+grt,0.000,0.000,,0,,,1ghz,7173d12,spmm_1ghz: -78.7 ps before repair and +0.026 ps after; 0 overflow; 82 hold buffers; grade_first_pass.rst
+final,,,,0,0,,base,7173d12,make final NUM_CORES=8 of the 850 MHz base from this tree: 6_final.odb sha256 77e307a9 as recorded for release 1.1; detailed route 99 min peaking at 32.9 GiB with 27054 3962 2893 101 8 0 violations; grade_trial.rst
