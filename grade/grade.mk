@@ -29,3 +29,17 @@ grade-unit-timing: grade-rtl
 .PHONY: grade-unit
 grade-unit: grade-rtl
 	RTL_DIR=$(CURDIR)/$(GRADE_SRC)/rtl OUT_DIR=$(CURDIR)/build/grade/unit tests/unit/fma.sh
+
+# the tree builder alone on the placed grade, with TREE_ARGS, and its arrivals
+# (the macros' clock pins stay off the tree, so the report lists them as failures)
+TREE_NAME ?= trial
+TREE_OUT = build/grade/tree/$(TREE_NAME)
+.PHONY: grade-tree-trial
+grade-tree-trial:
+	@mkdir -p $(TREE_OUT)
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) run DESIGN_CONFIG=$(CURDIR)/flow/config_1ghz.mk WORK_HOME=$(WORK_HOME) \
+	  FLOW_VARIANT=1ghz FMA_DEPTH=6 NUM_CORES=2 RUN_SCRIPT=$(CURDIR)/grade/tree_trial.tcl \
+	  RUN_LOG_NAME_STEM=tree_trial_$(TREE_NAME) TREE_ARGS='$(TREE_ARGS)' TREE_ODB=$(CURDIR)/$(TREE_OUT)/tree.odb
+	-python3 scripts/clock_report.py $(TREE_OUT)/tree.odb --placement --func-sdc constraints/func_1ghz.sdc \
+	  --shift-sdc constraints/shift_1ghz.sdc --chains $(WORK_HOME)/reports/asap7/spmm/1ghz/scan_chains.txt \
+	  --out $(TREE_OUT)/report --jobs 1
