@@ -103,12 +103,10 @@ ROUTE_FIX_INPUTS = $(STAMPS)/route flow/route_fix.tcl
 HOLD_SWAP_INPUTS = $(STAMPS)/route flow/hold_swap.tcl flow/hold_swap_apply.tcl
 FINAL_INPUTS = $(STAMPS)/hold_swap flow/hooks/pre_final_report.tcl
 
-# A detailed route peaks at about 33 GB and one more beside it does not fit
-# in 47 GB, nor does a sign-off run, so the routes of every level hold this
-# lock alone and the sign-off runs share it.
+# A detailed route peaks at 33 to 38 GiB and a sign-off run at about 21 GB,
+# so no two of them fit in 47 GB together; each holds this lock alone.
 HEAVY_LOCK := $(CURDIR)/build/heavy.lock
 HEAVY = mkdir -p $(dir $(HEAVY_LOCK)) && flock $(HEAVY_LOCK)
-SHARED = mkdir -p $(dir $(HEAVY_LOCK)) && flock --shared $(HEAVY_LOCK)
 
 cts: place
 	@$(STAMP) check $(STAMPS)/cts --database $(RESULTS)/4_cts.odb --settings '$(SETTINGS)' $(CTS_INPUTS) || { \
@@ -263,7 +261,7 @@ signoff-level:
 	test $$failed -eq 0
 
 signoff-run:
-	$(SHARED) signoff run $(CHECK_TOML) -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(CHECK_OUT)
+	$(HEAVY) signoff run $(CHECK_TOML) -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(CHECK_OUT)
 
 scan-shift:
 	python3 scripts/scan_shift.py $(CHECK_RESULTS)/6_final.v --chains $(CHECK_REPORTS)/scan_chains.txt \
