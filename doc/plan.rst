@@ -763,3 +763,483 @@ cells instead: in its first
 complete run (runs/eco_first.rst) the patch added 40 cells and removed 1, the
 flops went on clknet_leaf_12_clk_regs 3.1 um away and into chain 4, and the
 route ended with 0 violations.
+
+
+Speed grade at 1.0 GHz
+----------------------
+
+The chip's faster product runs the engine at 1.0 GHz. This grade (sign-off
+level spmm_1ghz) has the base revision's function and ports, FMA_DEPTH 6,
+and clk at 1.0 ns. Its own inputs are listed below. Everything else,
+including rtl/, is shared with the 850 MHz grade, whose RTL, SDC, flow
+settings and databases stay as released.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Input
+     - Contents
+   * - design_1ghz.json
+     - Design and bench files from the grade's copy of the RTL, clk 1.0 ns,
+       SPMM_FMA_DEPTH=6 for the design and the bench
+   * - grade/rtl.patch
+     - RTL changes for the grade, applied to a copy of rtl/ by make
+       (build/grade/src)
+   * - constraints/func_1ghz.sdc, constraints/shift_1ghz.sdc
+     - The SDC by mode
+   * - flow/config_1ghz.mk, flow/flow_1ghz.sdc
+     - The flow variant (FLOW_VARIANT 1ghz): the base settings with the
+       grade's synthesis clock, SDC, placement hook and floorplan
+   * - grade/floorplan.py, grade/floorplan_rows.py, grade/spare_plan.py,
+       grade/spares.tcl, grade/post_global_place.tcl
+     - The grade's outline and spare row, on top of the base scripts
+   * - signoff/spmm_1ghz.toml, signoff/spmm_1ghz.limits.toml
+     - Sign-off configuration with the modes, macros, crossings and
+       inserted scan ports of spmm, and the specification's limits
+
+make selects the grade with LEVEL=spmm_1ghz.
+
+Clocks and budgets at 1.0 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The modes are those of the base. In func clk runs at 1.0 ns and reg_clk at
+5.0 ns, so reg_clk is 5 clk periods where the base has 4.25. In shift both
+run at 10 ns. The port delays are those of the 850 MHz grade, counted from
+the mean arrival of the built tree, so the inside share of each port shrinks
+by the 176 ps of the period. Crossings and the asynchronous resets are bounded
+by set_max_delay of 1.0 ns.
+
+The period of 1,000 ps less 35 ps of setup uncertainty leaves 965 ps, about
+917 ps of delay after the 5% derate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Path
+     - Budget at 1.0 ns
+   * - Flip-flop to flip-flop on clk
+     - 965 ps less derate, clock-to-output and setup
+   * - Macro output to flip-flop
+     - 965 - 240 = 725 ps
+   * - Flip-flop to macro input
+     - 965 - 55 = 910 ps
+   * - Matrix stream
+     - 420 ps outside on the m\_ ports, 545 ps inside
+   * - x fill
+     - 470 ps outside on the xf\_ ports, 495 ps inside
+   * - y result
+     - 530 ps outside on the yr\_ ports, 435 ps inside
+   * - Register port
+     - 2.5 ns outside of 5 ns on the rp\_ ports, 2,465 ps inside
+   * - Other ports in func
+     - 420 ps outside, 545 ps inside
+   * - Crossings and asynchronous inputs
+     - set_max_delay of 1.0 ns
+   * - Scan shift
+     - 2.5 ns outside on all ports at 10 ns
+
+The port paths start and end at registers next to the pins, so their inside
+shares hold a clock-to-output, the pin wire and a setup at most.
+
+Synthesis is held to a register-input arrival of 704 ps at SS. The base held
+880 ps at 1,176 ps and kept 296 ps for the tree, the OCV derate, the
+uncertainty and placement. The grade keeps the same 296 ps.
+
+Depth and latency
+~~~~~~~~~~~~~~~~~
+
+At depth 6 the row's last nonzero takes D + 13 = 19 cycles from acceptance to
+the y write (Pipeline and latency), against the bound of 20 cycles. The
+bound counts hold cycles apart (w - a <= 20 + H in the interface
+specification, Latency), so a held row keeps the same one cycle of margin
+however many holds it meets. One more
+register stage may be spent in the grade, in the tree, which then takes 20
+cycles and leaves no margin. The tree's seven inputs (six slots and the seed)
+still need three levels of adders. The grade's RTL adds no stage, so its
+latency is 19 cycles.
+
+RTL
+~~~
+
+The grade's RTL changes are a patch on a copy of rtl/ (grade/rtl.patch), so
+the 850 MHz netlist stays as released. They shorten the logic inside the
+existing stages and add no register stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Unit
+     - Change
+   * - fp_add
+     - Both alignment shifts are computed and the exponent compare selects
+       one, in place of a swap ahead of one shifter. The rounding carry
+       selects the precomputed exponent and flags.
+   * - fp_fma
+     - The multiplier's partial products are reduced by a tree of 4:2
+       compressors, with the addend joining at the second level, in place
+       of carry-save rows. The rounding carry selects the exponent and flags,
+       and the decode compares the product's exponent with the addend's
+       limit directly.
+
+A lane at depth 6 was synthesized alone at 1.0 ns on the slow LVT and RVT
+cells, without SLVT (tests/unit/fma_timing, make grade-unit-timing,
+runs/grade_trial.rst). The latest register inputs by group, in ps at SS:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18
+
+   * - Register group
+     - rtl/
+     - Grade
+   * - FMA product stage (adder_a)
+     - 812.6
+     - 758.6
+   * - Tree adder, middle stage
+     - 829.8
+     - 754.3
+   * - FMA product stage (adder_b)
+     - 797.6
+     - 730.5
+   * - Tree adder, sum
+     - 809.6
+     - 728.8
+   * - FMA normalize count
+     - 748.6
+     - 719.2
+   * - Lane result
+     - 789.4
+     - 712.4
+   * - FMA decode
+     - 776.9
+     - 682.4
+   * - Addend
+     - 803.5
+     - 673.4
+   * - Slot registers
+     - 819.6
+     - 626.6
+   * - Cells
+     - 22,895
+     - 24,802
+
+The grade's lane is 55 ps over the 704 ps limit without SLVT. The unit
+synthesis maps with ABC's area script, which maps for delay, on two
+threshold voltages, and its lane has more cells than the flow's (19,524 logic
+cells a lane with SLVT, Cell count at depth 6), so it compares rtl/ with the
+grade's RTL and does not size anything. The flow may use SLVT (at most 28% of
+the cells), so the period is judged on the placed database at SS with scan
+flops, clock gates, OCV and uncertainty, where the worst path must come
+within about 5% of the period before the first full pass
+(runs/grade_trial.rst).
+
+Cell count at depth 6
+~~~~~~~~~~~~~~~~~~~~~
+
+The grade's synthesis (make cell-count LEVEL=spmm_1ghz, runs/grade_trial.rst)
+gives the counts below, in logic cells with flip-flops and without buffers,
+beside the 850 MHz synthesis of the same depth from rtl/ (Cell plan). The
+grade's RTL and its faster synthesis clock add 2.6%, almost all in the lanes.
+The planned size of the grade is this figure, 88,710 logic cells and 6,906
+buffers, about 12,300 um\ :sup:`2` of cells with every flip-flop counted at
+its scan twin's area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Unit
+     - D = 6 at 1,176 ps
+     - Grade
+     - Flip-flops (grade)
+   * - FMA array
+     - 76,163
+     - 78,451
+     - 7,839
+   * - x store and bank select
+     - 2,841
+     - 2,841
+     - 275
+   * - FIFO, decoder, issue
+     - 3,080
+     - 3,082
+     - 703
+   * - y store and drain
+     - 2,463
+     - 2,456
+     - 756
+   * - Register port
+     - 1,863
+     - 1,863
+     - 418
+   * - Top and reset synchronizers
+     - 17
+     - 17
+     - 6
+   * - Total
+     - 86,427
+     - 88,710
+     - 9,997
+
+Outline
+~~~~~~~
+
+The grade keeps the base's floorplan: the same bands from north to south,
+macro rows, lane columns, pin sides and west-edge order (Floorplan). The
+floorplan script sizes the outline from the grade's synthesized cells at 52%
+starting utilization and 1.3 to 1. The FMA band holds about seven eighths of
+the grade's cells, while the macro rows keep their height and hold few. At
+the base's band limit of 55% the outline would grow to 50.9% to fit the FMA
+band, so the grade's script (grade/floorplan.py) sets the band limit to 60%,
+and the search for the lowest limit that fits gives the FMA band the height
+that is left.
+
+For the grade's synthesized cells (30,563 um\ :sup:`2` with the macros) the
+script sets the die to 214.812 by 279.180 um (59,971 um\ :sup:`2`), 1.30 to 1,
+at 51.9% starting utilization. The macro rows need 197.3 um of width as in the
+base, so the die is 9.5 um wider and 12.4 um taller than the base's
+(205.362 by 266.760 um).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 16 16
+
+   * - Band
+     - Height
+     - Cells (um\ :sup:`2`)
+     - Free (um\ :sup:`2`)
+     - Start
+   * - North
+     - 44.01 um
+     - 746.6
+     - 7,535.0
+     - 9.9%
+   * - x row
+     - 88.02 um
+     - 340.7
+     - 4,696.7
+     - 7.3%
+   * - FMA band
+     - 88.56 um
+     - 10,707.2
+     - 18,789.5
+     - 57.0%
+   * - y row
+     - 46.17 um
+     - 458.1
+     - 2,463.6
+     - 18.6%
+   * - South
+     - 10.26 um
+     - 52.0
+     - 2,181.8
+     - 2.4%
+
+The FMA band starts at 57.0% where the base's started at about 51%. The
+spare row is counted as free area in that figure but holds only islands, so
+the lane columns start at about 60% (four columns of 53.16 by 77.76 um). The
+placement density is 0.67 and the ECO cluster is sized as in the base
+(28.40 by 14.31 um at 40%). The spare row lies 41.04 um above the lanes'
+bottom and 41.04 um below their top.
+
+Spare cells
+~~~~~~~~~~~
+
+The spare islands follow the base plan (Spare cells): the same mix, rules,
+ECO cluster and 40 um reach. The grade's FMA band is taller, so the middle
+of the lanes would lie more than 40 um from the strips above and below them.
+A row 4.32 um tall across the middle of the band is therefore kept out of
+the lane columns (grade/floorplan_rows.py), each lane column is split around
+it, and the row gets islands at an even pitch along its length
+(grade/spare_plan.py) before the greedy choice of the rest.
+
+Power
+~~~~~
+
+The grade keeps the base's grid. The specification gives the macros 2.36 and
+1.42 mW at 1.0 GHz, and the logic scales with the clock and the cell count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Load
+     - Power (estimate)
+   * - Eight 256x128 macros at 2.36 mW
+     - 18.9 mW
+   * - Ten 256x64 macros at 1.42 mW
+     - 14.2 mW
+   * - Logic, the base's 40 mW times 1.18 for the clock and 1.28 for the cells
+     - about 60 mW
+   * - Total
+     - about 93 mW
+
+The FMA band grows with the logic, so its density stays near the base's
+3 W/mm\ :sup:`2` and the grid is not changed. Sign-off's static IR check on
+the grade's layout measures it.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built as in the base (macro clock pins taken off before the tree
+and hung on the register tree after it, leaves of at most 16 sinks within
+30 um, clock wires estimated on M5). Its budgets are derived from the period.
+The skew budget keeps the base's share of the period, 50 ps of 1,176 ps at SS
+and 30 ps at FF, which gives 40 ps at SS and 25 ps at FF at 1.0 ns. The
+insertion budget bounds what the OCV derate costs on the tree. A launch and
+a capture register share the tree down to the gate or buffer where their
+branches part, and past it the late and early derates open 10% of the branch
+delay. The tree is given 7% of the period at SS, 70 ps, of which the skew
+takes 40 ps and the derate 30 ps, so a branch below its parting point may
+take 300 ps. Registers of one lane or one unit part at their clock gate or
+below it, under a trunk of about 150 ps from the clk pin across the north
+band, which gives 450 ps of insertion. Paths that part at the root (an x bank
+clocked by its own macro buffer against a lane's first stage) can open 45 ps,
+within the macro paths' own budget of 725 ps. The base's tree had 502 ps of
+mean insertion at SS over a die 12.4 um shorter.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - SS
+     - FF
+     - Check
+   * - Mean insertion at the registers
+     - 450 ps
+     - none
+     - clock report
+   * - Skew over the registers
+     - 40 ps
+     - 25 ps
+     - clock report
+
+The first pass built the tree as in the base and missed both budgets
+(runs/grade_first_pass.rst). On the tree stage's database, from placement
+parasitics, the registers' clock arrived at 650.6 ps on average at SS, from
+584.1 to 769.4 ps (185.3 ps of skew), and the 168 clock gates' inputs at
+490.9 to 617.4 ps. The tree builder alone (make grade-tree-trial, before the
+flow's split, balance and repair) already gives 544.8 ps on average and
+125.3 ps of skew, with the gates' inputs at 344.1 to 508.2 ps. The builder
+times the gates as macros, builds their tree first, and delays the root of
+the ungated registers' tree to match it (67 delay buffers, about 100 ps in
+front of the register tree). The gates' own tree therefore sets the
+insertion, and the spread of its arrivals sets the skew that the balance
+then spends delay on. The builder's defaults for clustering the gates gave
+533.7 ps and 126.4 ps, and -balance_levels changed nothing. Meeting 450 ps
+and 40 ps needs a trunk of the project's own to the gates' inputs, which
+is the next step for the grade's closure and has not been tried.
+
+Sign-off schedule
+~~~~~~~~~~~~~~~~~
+
+make signoff builds the three levels from synthesis and signs each off. Each
+stage's elapsed time and peak memory come from the flow's logs of the runs
+in runs/grade_first_pass.rst (scripts/stage_memory.py), at 8 threads a run.
+The two levels ran side by side on one machine with other jobs, so the times
+are somewhat longer than a run alone would take.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Stage
+     - spmm minutes
+     - spmm peak GiB
+     - spmm_1ghz minutes
+     - spmm_1ghz peak GiB
+   * - Synthesis
+     - 5.4
+     - 0.8
+     - 6.7
+     - 0.9
+   * - Floorplan and grid
+     - 3.5
+     - 1.1
+     - 3.8
+     - 1.2
+   * - Placement
+     - 13.2
+     - 1.9
+     - 41.6
+     - 2.1
+   * - Clock tree with repair
+     - 9.3
+     - 2.6
+     - 39.9
+     - 2.8
+   * - Global route with repair
+     - 11.1
+     - 3.6
+     - 30.4
+     - 4.3
+   * - Detailed route
+     - 99.2
+     - 32.9
+     - 116.6
+     - 38.1
+   * - Fill, final report and GDS (hold swaps not timed)
+     - 9.4
+     - 4.0
+     - 10.4
+     - 4.7
+
+Every stage but the detailed route stays under 5 GiB, so those stages of the
+three levels can run side by side. The detailed route peaks at 32.9 GiB for
+spmm and 38.1 GiB for the grade, and two routes do not fit in the machine's
+47 GiB together. The router cuts the
+die into route boxes and works them in four checkerboard batches in each
+iteration. Every box of a batch keeps its wires and checks in memory until
+the whole batch ends, and only then are its violations counted, which is
+why the route log counts new violations only at 30, 60, 80 and 100% of
+iteration 0. The base route's memory rose from 3.2 to 24.0 GiB within the
+first batch, before the 30% line (a sample every 30 s), reached 30.4 GiB by
+the end of iteration 0 and its peak of 32.9 GiB in iteration 1, whose
+batches were again the whole die. The peak is therefore set by the die's
+area and the shapes in a quarter of it, not by the thread count or by the
+number of nets to route, and the ECO's incremental route visits every box in
+its first iteration as well. The installed router has no setting for the
+batch size.
+
+The grade's sign-off run took 34 minutes at 8 jobs, and the machine's used
+memory rose to 24.7 GB during it (about 21 GB above the idle machine, a
+sample every 30 s), so a sign-off run does not fit beside a route or a
+second sign-off run either. The routes and the sign-off runs of the three
+levels therefore hold one lock (build/heavy.lock) one at a time, and every
+other stage runs beside them. make signoff starts the grade and the base
+together. With the stage times above the heavy steps fall as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18
+
+   * - Step holding the lock
+     - Start (h:min)
+     - End (h:min)
+   * - spmm detailed route
+     - 0:43
+     - 2:22
+   * - spmm_1ghz detailed route (the grade reaches it at 2:02)
+     - 2:22
+     - 4:18
+   * - spmm_eco route (the ECO stage reaches it at about 2:45)
+     - 4:18
+     - about 4:58
+   * - spmm_1ghz sign-off run
+     - 4:58
+     - 5:33
+   * - spmm sign-off run
+     - 5:33
+     - 6:08
+   * - spmm_eco sign-off run
+     - 6:08
+     - 6:43
+
+A clean make signoff of the three levels therefore takes about 6 h 45 min on
+this machine. The ECO route and the base and ECO sign-off times are taken
+from release 1.1 (runs/release_1_1.rst) and rounded up to the grade's 35
+minutes; they were not measured in this pass.

@@ -44,3 +44,6 @@ place,-0.304,-120.568,,,,,1ghz,7173d12,spmm_1ghz placed with no timing-driven bu
 cts,0.000,0.000,,,,,1ghz,7173d12,spmm_1ghz: -377.1 ps before repair (228 ps setup skew into y store clock gates); +0.048 ps after; 3526 hold buffers; grade_first_pass.rst
 grt,0.000,0.000,,0,,,1ghz,7173d12,spmm_1ghz: -78.7 ps before repair and +0.026 ps after; 0 overflow; 82 hold buffers; grade_first_pass.rst
 final,,,,0,0,,base,7173d12,make final NUM_CORES=8 of the 850 MHz base from this tree: 6_final.odb sha256 77e307a9 as recorded for release 1.1; detailed route 99 min peaking at 32.9 GiB with 27054 3962 2893 101 8 0 violations; grade_trial.rst
+route,,,,0,0,,1ghz,7173d12,spmm_1ghz detailed route 116.6 min at 38.1 GiB peak: 32237 5439 4086 142 6 0 violations; 3 hold swaps to RVT; grade_first_pass.rst
+final,-0.003,-0.005,,0,0,,1ghz,7173d12,spmm_1ghz final report (extracted): -3.38 ps on a reg_clk to clk crossing under set_max_delay; grade_first_pass.rst
+signoff,-0.003,-0.005,-0.002,0,0,59971,1ghz,de59880,make signoff-level LEVEL=spmm_1ghz at -j 8 (34 min): SIGNOFF FAIL 27 passed; failed slack (setup -3.4 ps on 2 endpoints and hold -1.5 ps on 1) and record (no row yet); own scripts pass but spares (184 cells over 40 um); clock 539.6 ps mean and 99.1 ps skew at SS; power 120.1 mW; grade_first_pass.rst
