@@ -10,7 +10,7 @@ on the result stream, one row a beat. A register port on a separate clock gives
 status, error flags and event counters.
 
 The core runs on clk at 850 MHz. The register port runs on reg_clk at 200 MHz,
-asynchronous to clk. The parameter ``FMA_DEPTH`` (4 to 6, default 5, set in a
+asynchronous to clk. The parameter ``FMA_DEPTH`` (4 to 6, default 4, set in a
 build through the define ``SPMM_FMA_DEPTH``) sets the summation order and the
 latency. Everything else seen at the ports is the same at all three depths.
 
@@ -159,7 +159,8 @@ at a rising edge of clk at which valid and ready are both high. m_ready,
 xf_ready, yr_valid and yr_data are driven from flip-flops. Between its flip-flop
 and the port, m_ready and xf_ready each pass only a gate with the synchronized
 core reset, as described under Resets. Once the engine raises yr_valid, it keeps
-yr_valid high and yr_data unchanged until the transfer takes place.
+yr_valid high and yr_data unchanged until the transfer takes place. m_valid
+and xf_valid may fall again without a transfer.
 
 
 Nonzero word
@@ -209,7 +210,9 @@ A fill beat carries one column of the tile, with vector k of that column in bits
 order. Tiles are filled in the order in which their words arrive on the matrix
 stream. A tile with no nonzeros is sent neither as words nor as fill. Tiles are
 counted across blocks. The fill that follows the last tile of a block belongs to
-the first tile of the next block.
+the first tile of the next block. Neither stream may wait for the other: the
+fill is offered without waiting for words to be accepted, and the words without
+waiting for a later tile's fill to be accepted.
 
 
 Result stream
@@ -455,11 +458,19 @@ after the end-of-block word issues, also when that word was dropped. The drain
 reads rows 0 to 1,023 in order and sends them on the result stream, one row a
 beat. Each row is written to zero after it has been read. A block that ends
 while the previous block's drain runs is pending until that drain finishes, and
-its drain then starts at row 0.
+its drain then starts at row 0. A drain finishes once its 1,024th beat has been
+transferred and all of its rows have been written to zero.
+
+After a lone end-of-block word that is also the last nonzero of its row, with no
+hold and no earlier drain, yr_valid is first high, for row 0, FMA_DEPTH + 17
+cycles after the word's acceptance, counted as under Latency, which is 21, 22
+and 23 cycles at depths 4, 5 and 6.
 
 After a core reset the y store is written to zero, all eight macros at addresses
-0 to 255, four rows at each address. The reset clear takes at least 256 cycles,
-and STATUS.CLEARING is high until it has finished.
+0 to 255, four rows at each address. The reset clear starts when the
+synchronized core reset ends and takes 256 cycles, one address a cycle. No word
+issues before it ends, because the first tile's x buffer needs its 1,024 fill
+beats first. STATUS.CLEARING is high until the clear has finished.
 
 
 Register port
@@ -565,7 +576,7 @@ the next access completes.
      - The reset clear of the y store runs
    * - 1
      - DRAINING
-     - A drain runs
+     - A drain has started and has not finished, also while yr_ready holds it
    * - 2
      - DRAIN_PENDING
      - An ended block waits for its drain to start
@@ -632,10 +643,12 @@ and the register-port handshake in both directions.
 m_ready and xf_ready are low in each cycle in which the synchronized core reset
 is asserted. They fall in the same cycle in which it asserts, so no transfer is
 taken at the reset edge. yr_valid falls at the first clk edge after the
-synchronized core reset asserts and stays low until the reset has ended. An
-offer of a result beat that is cut short in this way is no transfer. m_ready and
-xf_ready rise within 8 clk cycles after rst_n rises. rp_ack is low in each cycle
-in which the synchronized register port reset is asserted.
+synchronized core reset asserts and stays low until the reset has ended. If
+yr_ready is high at the edge at which yr_valid falls, that beat is transferred;
+otherwise the offer ends without a transfer. m_ready and xf_ready rise within 8
+clk cycles after rst_n rises. rp_ack is low in each cycle in which the
+synchronized register port reset is asserted, and rp_rdata is 0 from the next
+cycle.
 
 .. list-table::
    :header-rows: 1
@@ -744,5 +757,5 @@ resource. Where the order is free, a testbench must accept either outcome.
    * - Both resets together
      - Both effects. SCRATCH reads 0 or the value of a write in progress.
    * - Stream transfer and core reset
-     - No transfer is taken while the synchronized core reset is asserted.
-       Beats accepted before it are discarded.
+     - No word or fill beat is taken while the synchronized core reset is
+       asserted. Beats accepted before it are discarded.

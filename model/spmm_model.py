@@ -176,7 +176,7 @@ class BlockRecord:
 class Engine:
     """Stream-level model: words in, y beats and register values out."""
 
-    def __init__(self, depth=5):
+    def __init__(self, depth=4):
         if depth not in (4, 5, 6):
             raise ValueError("FMA depth must be 4, 5 or 6")
         self.depth = depth
@@ -509,7 +509,7 @@ def self_test():
 def main(argv=None):
     parser = argparse.ArgumentParser(description="spmm reference model")
     parser.add_argument("--self-test", action="store_true")
-    parser.add_argument("--depth", type=int, default=5)
+    parser.add_argument("--depth", type=int, default=4)
     parser.add_argument("--revision", choices=REVISIONS, default="base")
     parser.add_argument("--words", help="matrix words, hex, one a line")
     parser.add_argument("--fill", help="x fill beats, hex, one a line")

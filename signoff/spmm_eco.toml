@@ -47,13 +47,13 @@ reason = "request and acknowledge levels of the register port handshake, each ta
 scheme = "reset"
 from = ["rst_n"]
 to = ["u_core_reset.u_sync.first_stage"]
-reason = "core reset, asserted asynchronously and released through its reset synchronizer"
+reason = "core reset pin, sampled by its reset synchronizer (two stages and an output register) when it falls and when it rises"
 
 [[crossing]]
 scheme = "reset"
 from = ["reg_rst_n"]
 to = ["u_reg_reset.u_sync.first_stage"]
-reason = "register port reset, asserted asynchronously and released through its reset synchronizer"
+reason = "register port reset pin, sampled by its reset synchronizer (two stages and an output register) when it falls and when it rises"
 
 [[crossing]]
 scheme = "qualified"
